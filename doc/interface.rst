@@ -1,0 +1,384 @@
+Interface of the low-gray compensator
+=====================================
+
+The block ``lgc`` takes two pixels per ``pix_clk`` cycle as 12-bit linear RGB,
+corrects their color at low gray and returns a 12-bit PWM duty and a 4-bit
+current step per subpixel, eleven register ranks later. Tables and breakpoints
+are loaded over an APB4 port on ``apb_clk``, which is asynchronous to
+``pix_clk``. Everything a user or a testbench can observe at the ports and
+registers is specified here. ``SEGMENTS`` (segments per curve) is a package
+constant, ``lgc_pkg::SEGMENTS``, and is 12 unless stated otherwise.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``pix_clk``
+     - in
+     -
+     - pixel clock, 137.5 MHz
+   * - ``pix_rst_n``
+     - in
+     - async
+     - pixel domain reset, active low
+   * - ``pix_data[71:0]``
+     - in
+     - pix_clk
+     - pixel pair, ``pix_data[36*L + 12*c +: 12]`` is lane L, color c (0 red, 1 green, 2 blue)
+   * - ``pix_valid``
+     - in
+     - pix_clk
+     - the pair on ``pix_data`` is valid at this edge
+   * - ``pix_line_start``
+     - in
+     - pix_clk
+     - the pair is the first of a line; ignored while ``pix_valid`` is low
+   * - ``pix_frame_start``
+     - in
+     - pix_clk
+     - the pair is the first of a frame; ignored while ``pix_valid`` is low
+   * - ``drv_data[95:0]``
+     - out
+     - pix_clk
+     - drive pair, ``drv_data[48*L + 16*c +: 16]`` is ``{step[3:0], duty[11:0]}`` of lane L, color c
+   * - ``drv_valid``
+     - out
+     - pix_clk
+     - ``drv_data`` carries a pair
+   * - ``drv_line_start``, ``drv_frame_start``
+     - out
+     - pix_clk
+     - the input flags of the pair; low whenever ``drv_valid`` is low
+   * - ``apb_clk``
+     - in
+     -
+     - register clock, 50 MHz
+   * - ``apb_rst_n``
+     - in
+     - async
+     - APB domain reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - apb_clk
+     - APB4 control
+   * - ``apb_paddr[15:0]``
+     - in
+     - apb_clk
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``
+     - in
+     - apb_clk
+     - write data and byte strobes
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - apb_clk
+     - read data, ready, error
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable; 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - static
+     - test mode: reset synchronizers are bypassed; 0 in functional operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - shift
+     - scan chains 0 to 6 on ``pix_clk``, chain 7 on ``apb_clk``
+
+The block has no PPROT input and makes no protection checks.
+
+Pixel processing
+----------------
+
+Each lane computes the following for its pixel. All arithmetic is exact
+integer arithmetic; ``>>>`` is an arithmetic shift right (floor division by a
+power of two) and ``sat(x, lo, hi)`` clamps.
+
+1. Gray band. ``band = max(R, G, B) >> 4``, eight bits.
+2. Coefficients. ``k[0..8]`` are read from entry ``band`` of the lane's
+   coefficient banks. Each is a 12-bit two's complement number with ten
+   fractional bits (``1024`` is 1.0, range -2.0 to +1.999). Coefficient
+   ``k[3*o + i]`` weights input color ``i`` into output color ``o``.
+3. Cross-correction. For each output color ``o``::
+
+       sum[o]    = k[3o]*R + k[3o+1]*G + k[3o+2]*B            (exact, signed)
+       target[o] = sat((sum[o] + 128) >>> 8, 0, 16383)        (14 bits)
+
+   The identity matrix (1024 on the diagonal) gives ``target = 4 * input``.
+4. Segment search. Each color ``c`` has breakpoints ``bp[c][i]``, 14 bits,
+   for ``i = 1 .. SEGMENTS-1``. ``seg[c]`` is the largest ``i`` with
+   ``bp[c][i] <= target[c]``, or 0 when there is none. The breakpoints need
+   not be ascending; the rule alone decides.
+5. Interpolation. ``entry = interp_c[{bin, seg[c]}]`` is read from the lane's
+   interpolation table of color ``c``, where ``bin`` is the working
+   temperature bin (4 bits). Its fields are base duty ``D`` (12 bits,
+   unsigned), base luminance ``Y`` (14 bits, unsigned), inverse slope ``S``
+   (18 bits, unsigned, twelve fractional bits) and current step ``P`` (4
+   bits)::
+
+       delta  = target[c] - Y                                  (signed)
+       duty   = sat(D + ((delta * S + 2048) >>> 12), 0, 4095)
+       drive  = {P, duty}
+
+Both lanes use the same breakpoints and working bin, and each its own tables.
+
+Latency and throughput
+----------------------
+
+The pipeline never stalls and accepts a pair in every cycle, so the rate is
+two pixels per ``pix_clk`` cycle (275 Mpixel/s at 137.5 MHz). A pair that is
+on the pixel ports with ``pix_valid`` high at rising edge ``k`` appears on
+``drv_data`` with ``drv_valid`` and its flags just after edge ``k+10``, and is
+sampled by the receiver at edge ``k+11``. The latency is eleven cycles, for
+every pair, whatever the valid pattern.
+
+While ``drv_valid`` is low, ``drv_data`` holds the value of the last pair that
+left, and ``drv_line_start`` and ``drv_frame_start`` are low.
+
+The ranks are R0 (input registers) to R10 (drive registers). The coefficient
+SRAMs sample their address at the edge that loads R1, and the interpolation
+SRAMs at the edge that loads R6.
+
+Temperature bin
+---------------
+
+``TEMP_BIN`` holds the programmed bin. The working bin takes its value at the
+edge that loads a valid frame-start pair into R5, so that pair and every later
+pair up to the next frame start use it. A frame never mixes bins. After a pixel
+reset both are 0.
+
+Register map
+------------
+
+Addresses are byte addresses. A write needs all four strobes; a write with any
+strobe low is refused (PSLVERR, no effect). An unmapped address is refused on
+read and write, and reads as 0. Unused bits read as 0 and are ignored on
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 8 8 48
+
+   * - address
+     - name
+     - access
+     - domain
+     - fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - APB
+     - [31:16] ``0x4C47``, [15:8] version ``0x01``, [7:0] ``SEGMENTS``
+   * - ``0x0004``
+     - ``STATUS``
+     - RO
+     - APB
+     - [0] ``PIX_RESET``: pixel domain in reset as seen on ``apb_clk``;
+       [1] ``LINK_DOWN``: pixel-domain accesses are refused or wait (reset
+       handshake running, or a timed-out access not yet acknowledged);
+       [2] ``STAGED``: a first half is staged
+   * - ``0x0010``
+     - ``TEMP_BIN``
+     - RW
+     - pixel
+     - [3:0] programmed temperature bin
+   * - ``0x0100 + 0x40*c + 4*i``
+     - ``BP[c][i]``
+     - RW
+     - pixel
+     - [13:0] breakpoint ``i`` of color ``c``; mapped for ``c`` 0 to 2 and
+       ``i`` 1 to ``SEGMENTS-1`` only
+   * - ``0x8000 + 0x4000*L + 0x800*t + 8*e + 4*h``
+     - table word
+     - RW
+     - pixel
+     - half ``h`` of entry ``e`` (0 to 255) of table ``t`` of lane ``L``
+
+Tables ``t``: 0 coefficient bank A, 1 coefficient bank B, 2 interpolation red,
+3 interpolation green, 4 interpolation blue. Values 5 to 7 are unmapped.
+
+.. list-table:: Table word layout (64-bit entry, half 0 is bits 31:0, half 1 bits 63:32)
+   :header-rows: 1
+
+   * - table
+     - fields
+   * - coefficient bank A
+     - ``k[j]`` in bits ``[12j+11 : 12j]`` for ``j`` 0 to 4; bits 63:60 unused
+   * - coefficient bank B
+     - ``k[j]`` in bits ``[12(j-5)+11 : 12(j-5)]`` for ``j`` 5 to 8; bits 63:48 unused
+   * - interpolation
+     - ``D`` [11:0], ``Y`` [25:12], ``S`` [43:26], ``P`` [47:44]; bits 63:48 unused
+
+Table writes
+~~~~~~~~~~~~
+
+An entry is written whole, in two transfers:
+
+* Half 0 goes to a staging register in the APB domain, with the table and
+  entry and a staged flag. It ends with OKAY without touching the pixel domain.
+  A later half 0 replaces it.
+* Half 1 commits ``{half 1, staged half 0}`` to the entry in one SRAM cycle,
+  in both lanes at the same edge, if a half 0 of the same table and entry is
+  staged. Otherwise it is refused with PSLVERR and writes nothing. The staged
+  flag is cleared by every half 1, by a refused half 0, and by either reset.
+
+The lane bit ``L`` is ignored on writes. Unused bits are masked off in the
+SRAM.
+
+Table reads
+~~~~~~~~~~~
+
+A read of half ``h`` reads the whole entry from lane ``L`` and returns half
+``h``. A read does not disturb the staging register.
+
+Table access and pixels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A table read or write uses an SRAM only at an edge where that SRAM is free: no
+valid pair is in the rank that drives its address (R0 for the coefficient
+banks, R5 for the interpolation tables). Valid pairs are never delayed or
+changed by table traffic. A gap of one invalid cycle is enough for one access,
+and at the panel's timing a gap comes at least once a line. A pair sees an
+entry whole, either old or new. Once a pair has seen the new entry, every
+later pair does.
+
+Breakpoint and bin writes need no free edge. They land at the first
+``pix_clk`` edge after the request reaches the pixel domain. A pair sees a
+breakpoint at its new value if it is loaded into R5 at or after that edge.
+
+Which value a pair sees, for any write:
+
+* a pair presented to the pixel ports after the write's transfer has completed
+  sees the new value;
+* a pair presented six or more ``pix_clk`` cycles before the first cycle of
+  the transfer (its setup phase) sees the old value;
+* pairs between see the old or the new value, and the change happens once.
+
+A ``TEMP_BIN`` write reaches the pixels only at the next frame start after it
+lands. If it lands at the edge that loads a frame-start pair into R5, that
+frame may use either value.
+
+APB transfers
+-------------
+
+The slave takes one transfer at a time, in the order issued.
+
+* APB-domain registers (``ID``, ``STATUS``) and every refusal that is decided
+  at once (strobes, unmapped address, unmatched half 1, pixel domain in
+  reset, link down after a timeout) complete with no wait state: ``PREADY`` is
+  high in the first access-phase cycle.
+* A half 0 table write completes with no wait state.
+* Other pixel-domain accesses (table half 1 and reads, ``BP``, ``TEMP_BIN``)
+  cross to ``pix_clk`` and back, and take wait states.
+* ``PRDATA`` and ``PSLVERR`` are 0 except in the cycle in which a transfer
+  completes.
+
+Timeout. If a pixel-domain access has not been acknowledged after 1,024 wait
+states, it completes with PSLVERR in the next cycle. A write that timed out
+may still land later. Until its acknowledge has returned, ``LINK_DOWN`` is set
+and pixel-domain accesses are refused at once.
+
+Crossing and resets
+-------------------
+
+Requests and acknowledges cross with toggles through two-flop synchronizers.
+Address, data and strobes of a request are held in APB-domain flops without
+reset until the request has been acknowledged or withdrawn, so a write lands
+whole in both lanes, or not at all.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - pixel domain
+     - APB domain
+   * - ``pix_rst_n``
+     - pipeline emptied: ``drv_valid``, ``drv_line_start``,
+       ``drv_frame_start`` and ``drv_data`` are 0; breakpoints, ``TEMP_BIN``
+       and the working bin are 0; no table access is issued. SRAM contents are
+       kept.
+     - seen through a synchronizer: the access in progress, if any, ends with
+       PSLVERR; the staged half is dropped; pixel-domain accesses are refused
+       while ``PIX_RESET`` is set, and wait for the link afterwards
+   * - ``apb_rst_n``
+     - seen through a synchronizer: a request not yet served is withdrawn
+       and served never, or served whole before it is seen; pixels flow on
+       unchanged
+     - ``PREADY`` low while the synchronized reset is active; staging and
+       status cleared; a pixel-domain access waits for the link (see below)
+
+After either reset the two halves of the crossing are brought back in step by
+a clear handshake: the APB half raises a clear request, the pixel half drops
+any request it holds and answers, and both then return to idle. Until it ends
+``LINK_DOWN`` is set. A pixel-domain access that arrives meanwhile waits, and
+the timeout covers the wait. With ``pix_clk`` stopped the handshake does not
+end, so such accesses end with PSLVERR after the timeout; no access is made up
+when ``pix_clk`` starts again.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``pix_rst_n`` must stay low for at least four ``pix_clk`` rising edges and four
+``apb_clk`` rising edges (80 ns at the nominal clocks), with ``pix_clk``
+running, so that the synchronous reset of the write enables acts and the APB
+half sees the reset. ``apb_rst_n`` must stay low for at least four ``apb_clk``
+rising edges. Both may be asserted together; the longer rule then applies.
+
+First accepted edge
+~~~~~~~~~~~~~~~~~~~
+
+Let ``pix_rst_n`` rise between two ``pix_clk`` rising edges, and let ``a`` be
+the first rising edge after it. Pairs presented at edges ``a`` and ``a+1`` are
+dropped. The pair presented at ``a+2`` is the first that is accepted.
+
+Let ``apb_rst_n`` rise between two ``apb_clk`` rising edges, and let ``b`` be
+the first rising edge after it. ``PREADY`` is low at and before edge ``b+1``.
+A transfer whose access phase is present at edge ``b+2`` or later is served,
+including one that was already in its access phase when the reset ended.
+An APB-domain register access is then completed at ``b+2``; a pixel-domain
+access waits for the link.
+
+Table access while the other domain is in reset or stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - situation
+     - outcome
+   * - ``PIX_RESET`` set
+     - pixel-domain access refused at once with PSLVERR, no effect; half 0 is
+       refused too and clears the staged flag
+   * - pixel reset during a pixel-domain access
+     - PSLVERR; a write has landed whole or not at all
+   * - ``pix_clk`` stopped, ``pix_rst_n`` high
+     - the access ends with PSLVERR after the timeout
+   * - stream without gaps
+     - table accesses find no free edge and end with PSLVERR after the timeout;
+       breakpoint and bin accesses are served
+   * - APB reset during a pixel-domain access
+     - the transfer is abandoned; a write lands whole in both lanes or not
+       at all; no other access is made
+
+Test mode
+---------
+
+With ``scan_mode`` high the reset synchronizers pass ``pix_rst_n`` and
+``apb_rst_n`` straight through. With ``scan_en`` high every clock gate is open
+and every SRAM is disabled. ``scan_out`` is 0 in the RTL; the chains are
+stitched in the layout.
