@@ -280,6 +280,12 @@ The slave takes one transfer at a time, in the order issued.
   cross to ``pix_clk`` and back, and take wait states.
 * ``PRDATA`` and ``PSLVERR`` are 0 except in the cycle in which a transfer
   completes.
+* ``PREADY``, ``PRDATA`` and ``PSLVERR`` follow ``PSEL`` and ``PENABLE``
+  within the cycle, through a few gates, so that a transfer already in its
+  access phase when the APB reset ends can complete at the first edge the
+  slave serves. The APB budget of 9 ns each way leaves about 2 ns for this
+  path.
+* Writes to ``ID`` and ``STATUS`` complete with OKAY and change nothing.
 
 Timeout. If a pixel-domain access has not been acknowledged after 1,024 wait
 states, it completes with PSLVERR in the next cycle. A write that timed out
@@ -310,8 +316,9 @@ synchronizers.
    * - ``pix_rst_n``
      - pipeline emptied: ``drv_valid``, ``drv_line_start``,
        ``drv_frame_start`` and ``drv_data`` are 0; breakpoints, ``TEMP_BIN``
-       and the working bin are 0; no table access is issued. SRAM contents are
-       kept.
+       and the working bin are 0; from the third ``pix_clk`` edge of the
+       reset no table access is issued (one issued at the first two edges
+       lands whole in both lanes). SRAM contents are kept.
      - seen through a synchronizer: the access in progress, if any, ends with
        PSLVERR; the staged half is dropped; pixel-domain accesses are refused
        while ``PIX_RESET`` is set, and wait for the link afterwards
@@ -366,6 +373,12 @@ Table access while the other domain is in reset or stopped
        refused too and clears the staged flag
    * - pixel reset during a pixel-domain access
      - PSLVERR; a write has landed whole or not at all
+   * - ``LINK_DOWN`` set by a timed-out access
+     - pixel-domain access refused at once with PSLVERR, no effect; half 0 is
+       refused too and clears the staged flag
+   * - clear handshake running after a reset
+     - pixel-domain access waits, within the timeout; half 0 is staged at
+       once
    * - ``pix_clk`` stopped, ``pix_rst_n`` high
      - the access ends with PSLVERR after the timeout
    * - stream without gaps

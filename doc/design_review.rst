@@ -1,0 +1,177 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before any design work,
+by reading it with concrete cases: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, clock and power plans, and the
+block's own hazards. A second review of the plan then looked at the crossing
+and its resets. Each finding below was shown with a failing case, the plan
+was changed, and a test or run covers it. Runs are named by the bench's
+plusargs (``+test=NAME``) or by the make target or run record.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - An input register plus eleven stage registers made twelve ranks, so a
+       pair sampled at edge k reached the receiver at k+12, and an 11-flop
+       valid chain ran one cycle ahead of its data.
+     - high
+     - Latency counted in ranks from port to port, R0 to R10. The final add,
+       rounding and clamp share C10.
+     - ``+test=latency`` and ``+test=workload`` (``FIGURE latency_cycles``,
+       valid, flags and data checked against one sampling edge)
+   * - 2
+     - A table slot granted on the valid bit of the SRAM's read stage: with
+       valid 1, 0, 1 a write took the next pair's SRAM edge, and a read was
+       lost because the valid-gated pin register did not load.
+     - medium
+     - Slot granted on the rank that drives the SRAM address (R0, R5). The
+       pin register opens for a table read, the holding register loads one
+       edge later.
+     - ``+test=tables`` (reads and writes in single-cycle gaps, every output
+       pair checked by the model)
+   * - 3
+     - With "largest i with bp[i] at or below the target, else 0",
+       breakpoint 0 never changes an output, so 42 flops and six comparators
+       did nothing.
+     - medium
+     - SEGMENTS-1 breakpoints a color, numbered 1 to SEGMENTS-1.
+     - ``+test=search`` (below, at and above each breakpoint; model sweep at
+       8, 12 and 16 segments)
+   * - 4
+     - ``apb_rst_n`` asserted 0.3 ns before the SRAM edge of a table write
+       cleared asynchronously reset enable flops inside one lane's setup
+       window and after the edge in the other, so the lanes' copies differed.
+     - high
+     - The other domain's reset acts through a synchronizer on a clock
+       edge. The flops that drive SRAM and breakpoint write enables take a
+       synchronous reset, and one flop drives both lanes.
+     - ``+test=resets`` (each reset alone and both together in every cycle
+       of a table write and of a crossing transfer, then both lanes read
+       back and compared)
+   * - 5
+     - With ``pix_clk`` stopped, ``pix_rst_n`` held, or a stream without
+       gaps, a table access never got a slot and PREADY stayed low for ever.
+     - medium
+     - Timeout of 1,024 wait states ends the access with PSLVERR. The pixel
+       reset state comes from its synchronizer, and later accesses are
+       refused until the acknowledge returns.
+     - ``+test=stopped``
+   * - 6
+     - The first APB transfer after ``apb_rst_n`` rose fell inside the reset
+       synchronizer's delay, and either completed with no effect or was never
+       answered.
+     - medium
+     - PREADY low while the synchronized reset is active; the slave serves a
+       transfer whose access phase it sees first. The specification names the
+       first accepted edge on each port after each reset.
+     - ``+test=reset_start``
+   * - 7
+     - A field across two APB words (coefficient 2, the inverse slope) read
+       half old and half new for a whole line when the halves landed in
+       different free cycles.
+     - medium
+     - Words are written whole: the first half is staged, the second
+       commits the entry in one SRAM cycle.
+     - ``+test=rewrite`` (rewrite during active video with one free cycle a
+       line, every pair checked)
+   * - 8
+     - The lane channel under the coefficient banks (784 x 170 um) was 96 to
+       100% full once scan, tree and repair were in, while the center band
+       was 17% full.
+     - high
+     - Coefficient-side channel about 260 um, interpolation side 170 um,
+       center band about 270 um; about 60% density in each channel, reported
+       per region.
+     - Placement run with the floorplan check's per-region density and the
+       global route overflow, recorded in runs/
+   * - 9
+     - A 0.3 ns SRAM clock advance tuned at the fast corner became 0.66 ns at
+       the slow one, over the 0.6 ns skew limit; tuned at slow, SRAM address
+       hold failed by 0.11 ns.
+     - high
+     - No planned advance. SRAM input hold (0.97 ns address, 1.09 ns data and
+       mask at slow) is closed on the data side.
+     - Sign-off hold at the slow and fast corners, and the project's skew
+       script over register and SRAM clock pins at every corner
+   * - 10
+     - Utilization counted before scan flops were swapped in, so the first
+       placement read 58.3% against 56%.
+     - medium
+     - 56% is counted on the scan-inserted netlist before the tree and
+       repair.
+     - The floorplan check's utilization figure on the placed design, in CI
+
+Second review: crossing and resets
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - A coefficient write waits for a free edge with its address and data in
+       reset APB flops. ``apb_rst_n`` falls one ``pix_clk`` cycle before the
+       edge: the APB flops clear at once while the pixel half still enables
+       the write, so both lanes write zeros to band 0.
+     - high
+     - No flop that feeds table or breakpoint address, data or mask has an
+       asynchronous reset, and these stay unchanged until the pixel half has
+       dropped the request.
+     - ``+test=resets`` (apb and pixel reset one cycle before the write's
+       edge; both lanes hold the old or the new whole word)
+   * - 12
+     - The synchronous reset of the write enables is asserted asynchronously
+       by the reset synchronizer. Its fall inside the enable flops' setup
+       window leaves one lane's enable at 1 and the other at 0.
+     - high
+     - A separate two-flop ``pix_clk`` synchronizer without asynchronous
+       clear drives these synchronous resets, and one registered enable
+       drives both lanes.
+     - ``+test=resets`` (pixel reset in every phase of a write being issued,
+       lanes compared)
+   * - 13
+     - A pixel reset clears the acknowledge toggle to the value of the
+       request, which looks like a completed access. If the reset status
+       reaches ``apb_clk`` one cycle later, a lost write ends with OKAY.
+     - high
+     - The acknowledge crosses through one more flop than the reset status,
+       and the status takes priority, so the access ends with PSLVERR. The
+       acknowledge is cleared only by the clock-aligned reset.
+     - ``+test=resets`` (pixel reset while a write waits during a line
+       without gaps; PSLVERR and the old value read back); the two paths'
+       skew is bounded in the SDC
+   * - 14
+     - After a completed access, ``pix_clk`` stops and ``apb_rst_n`` is
+       pulsed alone. The request toggle clears and the acknowledge does not,
+       so the next write returns OKAY at once with no effect, or an access is
+       made up when ``pix_clk`` restarts.
+     - high
+     - After either reset a clear handshake brings both toggles back in
+       step. Pixel-domain accesses wait for it, within the timeout.
+     - ``+test=stopped`` (write ends with PSLVERR after the timeout; table
+       unchanged after ``pix_clk`` restarts)
+   * - 15
+     - A first half is staged with OKAY, ``pix_rst_n`` is pulsed, and the
+       second half then commits a word whose first half is zero. A second
+       half after a refused first half commits the previous entry's bits.
+     - medium
+     - The staged half keeps a flag and its table and entry. The flag is
+       cleared by either reset, a refused first half and every second half.
+       An unmatched second half is refused with no write.
+     - ``+test=staging``

@@ -1,0 +1,307 @@
+Low-gray compensator: plan
+==========================
+
+The low-gray compensator corrects the color of a 1920 x 1080, 120 Hz micro-LED
+panel at low gray, where the LEDs' color shifts with drive current. For each
+subpixel it picks a current step and a PWM duty from measured curves. The
+block is one flat level, ``lgc``, in IHP SG13G2, with ten single-port SRAMs,
+and runs at 137.5 MHz. What is seen at its ports and registers is specified
+in the interface specification (``interface.rst``); this note covers how the
+block is built, clocked and laid out.
+
+Data flow
+---------
+
+Each ``pix_clk`` cycle carries a pair of pixels. Each pixel runs through its
+own lane:
+
+* the gray band (the largest component, bits 11:4) addresses two coefficient
+  banks, which give nine 12-bit cross-correction coefficients;
+* nine multiplies and three sums give three 14-bit luminance targets;
+* each target is compared with its color's breakpoints, and the segment and
+  the temperature bin address the color's interpolation table;
+* a multiply-add on the table entry gives the 12-bit duty, and the entry
+  gives the 4-bit current step.
+
+Both lanes share one set of breakpoint registers (``SEGMENTS-1`` per color)
+and the temperature bin. Tables and breakpoints are written over APB4 during
+vertical blanking.
+
+Pipeline
+--------
+
+The pipeline never stalls. A pair loaded into R0 at edge k reaches the drive
+register R10 at edge k+10, so the receiver samples it at k+11. An SRAM counts
+as the rank that samples its address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - cycle
+     - work
+     - registered
+   * - C1
+     - largest component, band to both coefficient SRAM addresses
+     - R1: the coefficient SRAMs; components carried
+   * - C2
+     - coefficient SRAM read (5.3 ns at the slow corner)
+     - R2: 108-bit coefficient word at the SRAM pins
+   * - C3
+     - nine 12 x 12 products
+     - R3: products
+   * - C4
+     - three-term sums
+     - R4: sums
+   * - C5
+     - rounding and saturation
+     - R5: three 14-bit targets
+   * - C6
+     - compare with the breakpoints, encode the segment, form {bin, segment}
+     - R6: the interpolation SRAMs; targets carried
+   * - C7
+     - interpolation SRAM read
+     - R7: 48-bit entries at the SRAM pins
+   * - C8
+     - target minus base luminance
+     - R8: delta, inverse slope, base duty, step
+   * - C9
+     - inverse slope times delta
+     - R9: product, base duty, step
+   * - C10
+     - add base duty, round and clamp to 12 bits
+     - R10: drive register
+
+Every rank is clock-gated by the valid bit of the pair that enters it, through
+a wrapper around the kit's gate with test enable (``sg13g2_slgcp_1``). The
+registers at the SRAM pins also open for a table read of their SRAM.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - per lane
+     - master
+     - words x bits
+     - size (um)
+     - content
+   * - coefficient bank A
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - 784.48 x 118.78
+     - coefficients 0 to 4
+   * - coefficient bank B
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - 784.48 x 118.78
+     - coefficients 5 to 8
+   * - interpolation R, G, B
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 256 x 48
+     - 596.48 x 118.78
+     - base duty, base luminance, inverse slope, step
+
+The ten macros take 4 x 93,181 + 6 x 70,850 = 797,822 um2. Each sits behind a
+wrapper that ties the BIST inputs off and ``A_DLY`` high. The SRAM output is
+taken by a register with no logic in between, placed near its pins.
+
+Table access and crossing
+-------------------------
+
+APB transfers cross into the pixel domain with a request and acknowledge
+toggle pair through two-flop synchronizers. Address, data and strobes are
+held in APB-domain flops without reset until the acknowledge returns, and
+read data is held in the pixel domain in the same way. A table access uses an
+SRAM only at an edge where no valid pair is in the rank that drives its
+address (R0 for the coefficient banks, R5 for the interpolation tables), so
+pixels are never delayed. A 64-bit entry is written whole from a staged first
+half. A write goes to both lanes at the same edge from one set of enable
+flops.
+
+The crossing survives a reset of either side alone:
+
+* the flops that drive SRAM and breakpoint write enables take a synchronous
+  reset from a two-flop ``pix_clk`` synchronizer without asynchronous clear,
+  so their reset is aligned to the clock on assertion too;
+* the acknowledge crosses through three ``apb_clk`` flops and the pixel reset
+  status through two, and the status wins, so a reset never reads as an
+  acknowledge;
+* after either reset a clear handshake brings the toggles back in step before
+  the next pixel-domain access;
+* a timeout of 1,024 ``apb_clk`` wait states ends any access that gets no
+  acknowledge, so a stopped ``pix_clk`` or a stream without gaps cannot hang
+  the bus.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``pix_clk``
+     - 7.272 ns (137.5 MHz)
+     - both lanes, breakpoints, table controller, pixel half of the crossing
+   * - ``apb_clk``
+     - 20 ns (50 MHz), asynchronous
+     - APB slave and its half of the crossing, in the south-east
+   * - shift mode
+     - 40 ns (25 MHz) on both
+     - scan chains
+
+``pix_clk`` enters at the south edge in the gap column between the
+coefficient and interpolation macros, and its trunk runs up that column. Skew
+over every pixel-clock register and SRAM clock pin stays within 0.6 ns at
+every corner, because the revision B ECO cannot rebuild the tree. The SRAMs
+are clocked with the register leaves and get no planned advance: a buffered
+advance grows about 2.2 times from the fast to the slow corner, and SRAM
+input hold (about 0.97 ns on the address and 1.09 ns on data and mask at the
+slow corner) is closed on the data side instead.
+
+Reset and test
+--------------
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers. ``scan_mode`` passes the raw resets through the synchronizers.
+There are eight scan chains, seven on ``pix_clk`` and one on ``apb_clk``, so
+no chain crosses clocks, and no chain ends on the first stage of a
+synchronizer. ``scan_en`` opens every clock gate (test enable) and disables
+every SRAM during shift.
+
+Floorplan
+---------
+
+The outline is 3:2 and sized for 56% starting utilization, counted as the
+standard-cell area of the scan-inserted netlist before the clock tree and
+repair, plus the macros, over the core area. With a cell area ``A`` (um2)
+the core is::
+
+    core area = (A + 797,822) / 0.56
+    height    = sqrt(core area / 1.5),  width = 1.5 * height
+
+At about 554,000 um2 of cells this gives about 1,903 x 1,269 um.
+
+Lane 0 takes the north half and lane 1 the south half, mirrored about the
+horizontal center line. Data flows west to east. Every macro has its pins on
+one long edge and blocks Metal1 to Metal4, so each faces its pins into a
+channel of logic.
+
+.. code-block:: text
+
+    +---------------------+--+-------------------+-------------+
+    | coef bank A  R0     |  | interp R  R0      |             |
+    |   lane 0 channel: coefficient registers,   |  east       |
+    |   multipliers, sums | R, G registers, MACs |  corridor:  |  drive pins
+    | coef bank B  MX     |  | interp G  MX      |  drive      |  (revision A,
+    |                     |G | interp B  R0      |  register   |   upper half)
+    |  input registers,   |  |  B channel: B MACs|  bank,      |
+    |  gray index,        |  |  of both lanes    |  APB slave  |
+    |  breakpoints,       |  | interp B  MX      |  in the     |
+    |  comparators        |  | interp G  R0      |  south-east |
+    | coef bank B  R0     |  |                   |             |
+    |   lane 1 channel (mirror of lane 0)        |             |
+    | coef bank A  MX     |  | interp R  MX      |             |
+    +---------------------+--+-------------------+-------------+
+    west: pixel pins       south: clocks, resets, scan in the gap G; APB south-east
+
+Heights, north to south, at a core height of 1,269 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - coefficient column
+     - um
+     - interpolation column
+     - um
+   * - bank A
+     - 118.8
+     - interpolation R
+     - 118.8
+   * - lane 0 coefficient channel
+     - 260
+     - lane 0 R and G channel
+     - 170
+   * - bank B
+     - 118.8
+     - interpolation G
+     - 118.8
+   * -
+     -
+     - gap between G and B
+     - 20
+   * -
+     -
+     - interpolation B
+     - 118.8
+   * - center band
+     - 275
+     - B channel (both lanes)
+     - 177
+   * - lane 1 mirror
+     - 497.6
+     - lane 1 mirror
+     - 546.4
+
+Widths, west to east: coefficient column 784.5, gap column about 80,
+interpolation column 596.5, and the east corridor takes the rest (about 440
+um at 1,903 um), free of macros over the full height.
+
+The channels under the coefficient fields hold the coefficient registers and
+multipliers, about 55% full with scan flops, and are held near 60% placement
+density. The gap column carries the targets down to the comparators, the
+segment addresses back up, the clock trunk and the south pins. The
+breakpoint registers sit at the center of the block beside the gap column.
+The east corridor holds the drive register bank, with revision A's drive pins
+on the upper half of the east edge, so that revision B's pins on the north
+edge lie above the same registers.
+
+Power grid
+----------
+
+* Metal1 followpin rails, and TopMetal1 straps across the whole core; these
+  straps are the block's supply pins.
+* Metal5 straps over each SRAM, crossing its ``VDD!``, ``VDDARRAY!`` and
+  ``VSS!`` stripes on Metal4.
+* Nothing on TopMetal2, which belongs to the top level. Signals route on
+  Metal1 to Metal5.
+
+IR drop is judged with feed points at the crossings of the block's TopMetal1
+straps with the top level's TopMetal2 straps, at the pitch given in the
+integration notes. The limit is 3% per rail at this level.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner
+   * - SRAM read into its register
+     - 5.3 ns access, about 1 ns of slack with the SRAM clock on time
+   * - C6 search to interpolation address
+     - about 4.3 ns, including up to 800 um of wire
+   * - pixel input, drive output
+     - register at the port, no logic; 2.55 ns outside in revision A,
+       3.27 ns in revision B
+   * - APB
+     - 9 ns outside, each way, at 20 ns
+
+Setup uncertainty is 220 ps and hold 50 ps, with 5% derate on cells and nets.
+Hold is closed at both corners.
+
+Revision B
+----------
+
+The drive bus, its valid and syncs move to the east half of the north edge, in
+the order of the revision B pin list, and both pixel budgets tighten to
+3.27 ns. The clock tree, macros, outline and other pins are frozen. The ECO is
+a script on revision A's routed database that moves the 99 pins, reroutes and
+rebuffers their nets, and adds, resizes or moves at most 4% of the
+standard-cell instances. Revision A already places the drive registers under
+the future pins and keeps the north-east corridor clear, so the change fits
+in that budget.
