@@ -1,0 +1,57 @@
+export DESIGN_NAME    ?= lgc
+export PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export FLOW_DIR       := $(CURDIR)/flow
+export RESULTS_DIR    ?= $(CURDIR)/build/$(DESIGN_NAME)
+export REPORTS_DIR    ?= $(RESULTS_DIR)/reports
+export LOG_DIR        ?= $(RESULTS_DIR)/logs
+export NETLIST        ?= $(RESULTS_DIR)/synth/$(DESIGN_NAME).v
+export SDC_FILE       ?= $(CURDIR)/constraints/$(DESIGN_NAME)_flow.sdc
+
+export COEF_SRAM      := RM_IHPSG13_1P_256x64_c2_bm_bist
+export INTERP_SRAM    := RM_IHPSG13_1P_256x48_c2_bm_bist
+export TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF         := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/$(COEF_SRAM).lef $(PLATFORM_DIR)/lef/$(INTERP_SRAM).lef
+export LIB_FILES      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(PLATFORM_DIR)/lib/$(COEF_SRAM)_slow_1p08V_125C.lib \
+                         $(PLATFORM_DIR)/lib/$(INTERP_SRAM)_slow_1p08V_125C.lib
+export SET_RC_TCL     := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL     := $(PLATFORM_DIR)/make_tracks.tcl
+export PLACE_SITE     := CoreSite
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export MIN_ROUTING_LAYER := Metal2
+export MAX_ROUTING_LAYER := Metal5
+
+# FLOORPLAN
+export CORE_UTILIZATION   := 0.56
+export CORE_MARGIN_X      := 10.08
+export CORE_MARGIN_Y      := 11.34
+export GAP_COLUMN_WIDTH   := 80
+export INTERP_BACK_TO_BACK := 20
+export MACRO_HALO         := 10
+export PIN_ORDER          := $(CURDIR)/flow/$(DESIGN_NAME)/pins_reva.txt
+export IO_PLACER_H        := Metal3
+export IO_PLACER_V        := Metal2
+export SCAN_ENABLE_PORT   := scan_en
+
+# POWER GRID
+export PDN_TCL              := $(CURDIR)/flow/pdn.tcl
+export PDN_STRAP_WIDTH      := 4.0
+export PDN_STRAP_SPACING    := 21.2
+export PDN_STRAP_PITCH      := 50.4
+export PDN_STRAP_OFFSET     := 10.0
+export PDN_SRAM_STRAP_WIDTH := 2.0
+export PDN_SRAM_STRAP_SPACING := 5.0
+export PDN_SRAM_STRAP_PITCH := 14.0
+export PDN_SRAM_STRAP_OFFSET := 4.0
+
+# PLACEMENT
+export SCAN_IN_PORT          := scan_in
+export SCAN_OUT_PORT         := scan_out
+export SCAN_CHAINS_PER_CLOCK := pix_clk 7 apb_clk 1
+export SCAN_BANDS            := 24
+export PLACE_DENSITY         := 0.65
+export OPEN_AREA_DENSITY     := 0.12
+export IMAGE_RESOLUTION    := 4
+export REPORT_PATH_COUNT    := 10
+export SETUP_SLACK_MARGIN   := 0.0
