@@ -28,7 +28,7 @@ $(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/$(DESIGN_NAME)/confi
 $(RESULTS_DIR)/2_place_global.odb: $(RESULTS_DIR)/1_floorplan.odb flow/$(DESIGN_NAME)/config.mk flow/global_place.tcl flow/scan.tcl
 	LOAD_STAGE=1_floorplan $(PNR_RUN) -log $(LOG_DIR)/2_place_global.log flow/global_place.tcl
 
-$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def &: $(RESULTS_DIR)/2_place_global.odb flow/$(DESIGN_NAME)/config.mk flow/place.tcl
+$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &: $(RESULTS_DIR)/2_place_global.odb flow/$(DESIGN_NAME)/config.mk flow/place.tcl
 	LOAD_STAGE=2_place_global $(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
 
 # OpenROAD cannot read this tool's databases, so the picture is drawn from the DEF.
