@@ -29,4 +29,5 @@ set_dont_use $::env(DONT_USE_CELLS)
 proc write_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
   write_def $::env(RESULTS_DIR)/$name.def
+  write_verilog $::env(RESULTS_DIR)/$name.v
 }
