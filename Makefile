@@ -24,6 +24,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
 -include tools/bench.mk
+include tools/flow_checks.mk
 
 # TESTS
 # The test command that CI runs: the bench, the flow through placement, the floorplan check,
@@ -35,7 +36,7 @@ function:
 
 flow: place
 
-check: check-floorplan
+check: check-floorplan check-stage
 
 equiv-placed: $(RESULTS_DIR)/3_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/3_place.v EQUIV_DIR=$(BUILD_DIR)/equiv_placed
