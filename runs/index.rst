@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are at the slow corner
+(1.08 V, 125 C) with 5% derate and 220 ps setup uncertainty. Before the clock
+tree they use ideal clocks and parasitics estimated from placement. Area is the
+standard-cell area without the SRAMs (797,822 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-segments
+     - synthesis
+     - -0.65 (report), met (layout estimate)
+     -
+     -
+     -
+     -
+     - 461,842 at 8 segments
+     - `synth-segments <synth-segments.rst>`_
+   * - place-a1
+     - detailed placement, SEGMENTS 12
+     - -0.08 (func)
+     - -0.08
+     - not judged
+     - not run
+     - not run
+     - 533,368 after scan
+     - `place-a1 <place-a1.rst>`_
+   * - place-a2
+     - detailed placement, SEGMENTS 8
+     - +0.30 (func)
+     - 0.00
+     - not judged
+     - not run
+     - not run
+     - 554,086 after repair
+     - `place-a2 <place-a2.rst>`_
