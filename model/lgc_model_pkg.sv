@@ -19,14 +19,17 @@ package lgc_model_pkg;
   localparam logic [63:0] MASK_INTERP = 64'h0000_FFFF_FFFF_FFFF;
 
   function automatic logic [15:0] table_address(int lane, int table_index, int entry, int half);
+    /* verilator no_inline_task */
     return 16'h8000 + 16'h4000 * lane + 16'h0800 * table_index + 8 * entry + 4 * half;
   endfunction
 
   function automatic logic [15:0] breakpoint_address(int color, int index);
+    /* verilator no_inline_task */
     return 16'h0100 + 16'h0040 * color + 4 * index;
   endfunction
 
   function automatic logic [63:0] table_mask(int table_index);
+    /* verilator no_inline_task */
     if (table_index == TABLE_BANK_A)
       return MASK_BANK_A;
     if (table_index == TABLE_BANK_B)
@@ -35,11 +38,13 @@ package lgc_model_pkg;
   endfunction
 
   function automatic logic [31:0] id_value(int segments);
+    /* verilator no_inline_task */
     return {16'h4C47, 8'h01, 8'(segments)};
   endfunction
 
   // PIXEL ARITHMETIC
   function automatic logic [7:0] band(logic [11:0] red, logic [11:0] green, logic [11:0] blue);
+    /* verilator no_inline_task */
     logic [11:0] largest;
     largest = red;
     if (green > largest)
@@ -50,6 +55,7 @@ package lgc_model_pkg;
   endfunction
 
   function automatic logic signed [11:0] coefficient(logic [63:0] bank_a, logic [63:0] bank_b, int index);
+    /* verilator no_inline_task */
     if (index < 5)
       return bank_a[12*index +: 12];
     return bank_b[12*(index-5) +: 12];
@@ -58,6 +64,7 @@ package lgc_model_pkg;
   function automatic logic [13:0] cross_target(logic signed [11:0] k0, logic signed [11:0] k1,
                                                logic signed [11:0] k2, logic [11:0] red,
                                                logic [11:0] green, logic [11:0] blue);
+    /* verilator no_inline_task */
     longint sum;
     longint shifted;
     sum = longint'(k0) * longint'(red) + longint'(k1) * longint'(green) + longint'(k2) * longint'(blue);
@@ -72,6 +79,7 @@ package lgc_model_pkg;
   // Largest index at or below the target wins, whatever the order of the breakpoints.
   function automatic logic [3:0] segment(logic [13:0] target, logic [13:0] breakpoints [MAX_SEGMENTS],
                                          int segments);
+    /* verilator no_inline_task */
     logic [3:0] found;
     found = 0;
     for (int i = 1; i < segments; i++)
@@ -81,6 +89,7 @@ package lgc_model_pkg;
   endfunction
 
   function automatic logic [11:0] interpolate(logic [13:0] target, logic [63:0] entry);
+    /* verilator no_inline_task */
     longint base_duty;
     longint base_luminance;
     longint inverse_slope;
@@ -99,6 +108,7 @@ package lgc_model_pkg;
   endfunction
 
   function automatic logic [15:0] drive_word(logic [63:0] entry, logic [11:0] duty);
+    /* verilator no_inline_task */
     return {entry[47:44], duty};
   endfunction
 
@@ -187,6 +197,7 @@ package lgc_model_pkg;
   // Checks the search against the rule read from the top down, for every breakpoint
   // neighbourhood and both ends of the range. Returns the number of disagreements.
   function automatic int search_sweep(int segments, logic [13:0] breakpoints [MAX_SEGMENTS]);
+    /* verilator no_inline_task */
     int errors;
     int probe;
     logic [3:0] found;
