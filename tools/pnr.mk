@@ -4,6 +4,7 @@
 PNR           ?= laypnr
 OPENROAD      ?= openroad
 PYTHON        ?= python3
+PYTHON_EXE    ?= python3
 PNR_THREADS   ?= 8
 DESIGN_NAME   ?= lgc
 
@@ -11,9 +12,11 @@ include flow/$(DESIGN_NAME)/config.mk
 export NUM_CORES ?= $(PNR_THREADS)
 
 PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+# Stages from the clock tree on time the slow and the fast corner together.
+PNR_CORNERS_RUN = CORNERS="$(TIMING_CORNERS)" $(PNR_RUN)
 $(shell mkdir -p $(REPORTS_DIR) $(LOG_DIR))
 
-.PHONY: floorplan global-place place check-floorplan early-def place-image
+.PHONY: floorplan global-place place check-floorplan early-def place-image cts route final gds final-image
 
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
 global-place: $(RESULTS_DIR)/2_place_global.odb
@@ -22,7 +25,7 @@ early-def: $(RESULTS_DIR)/3_place.def
 place-image: $(REPORTS_DIR)/place.png
 
 $(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/$(DESIGN_NAME)/config.mk flow/setup.tcl flow/scan.tcl flow/pdn.tcl \
-                                flow/$(DESIGN_NAME)/floorplan.tcl $(PIN_ORDER)
+                                flow/$(DESIGN_NAME)/floorplan.tcl flow/tracks.tcl $(PIN_ORDER)
 	$(PNR_RUN) -log $(LOG_DIR)/1_floorplan.log flow/$(DESIGN_NAME)/floorplan.tcl
 
 $(RESULTS_DIR)/2_place_global.odb: $(RESULTS_DIR)/1_floorplan.odb flow/$(DESIGN_NAME)/config.mk flow/global_place.tcl flow/scan.tcl
@@ -30,6 +33,32 @@ $(RESULTS_DIR)/2_place_global.odb: $(RESULTS_DIR)/1_floorplan.odb flow/$(DESIGN_
 
 $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &: $(RESULTS_DIR)/2_place_global.odb flow/$(DESIGN_NAME)/config.mk flow/place.tcl
 	LOAD_STAGE=2_place_global $(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
+
+$(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/4_cts.v &: $(RESULTS_DIR)/3_place.odb $(SDC_FILE) constraints/$(DESIGN_NAME)_func.sdc \
+                                flow/$(DESIGN_NAME)/config.mk flow/cts.tcl flow/$(DESIGN_NAME)/clock.tcl flow/report.tcl
+	LOAD_STAGE=3_place $(PNR_CORNERS_RUN) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
+
+$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.v &: $(RESULTS_DIR)/4_cts.odb flow/$(DESIGN_NAME)/config.mk \
+                                flow/route.tcl flow/report.tcl
+	LOAD_STAGE=4_cts $(PNR_CORNERS_RUN) -log $(LOG_DIR)/5_route.log flow/route.tcl
+
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(RESULTS_DIR)/5_route.odb flow/$(DESIGN_NAME)/config.mk \
+                                flow/final.tcl flow/report.tcl
+	LOAD_STAGE=5_route $(PNR_CORNERS_RUN) -log $(LOG_DIR)/6_final.log flow/final.tcl
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --gds $(CELL_GDS) $(SRAM_GDS) --layer-map $(LAYER_MAP) --output $@ > $(LOG_DIR)/gds.log 2>&1
+
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/final.odb
+gds: $(RESULTS_DIR)/final.gds $(REPORTS_DIR)/final.png
+final-image: $(REPORTS_DIR)/final.png
+
+# OpenROAD leaves cells out of a picture at this scale, so the final one is drawn from the GDS.
+$(REPORTS_DIR)/final.png: $(RESULTS_DIR)/final.gds scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py --gds $< --def $(RESULTS_DIR)/final.def --output $@ > $(LOG_DIR)/final_image.log 2>&1
 
 # OpenROAD cannot read this tool's databases, so the picture is drawn from the DEF.
 $(REPORTS_DIR)/place.png: $(RESULTS_DIR)/3_place.def flow/image.tcl
