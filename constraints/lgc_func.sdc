@@ -82,19 +82,32 @@ set_input_delay {*}$apb_clock -min 0.0 [get_ports apb_rst_n]
 
 # Both resets are asserted asynchronously and released through synchronizers, so their
 # recovery to the first stages is not a clocked path. Each is bounded by one period of its own
-# clock from the port instead, and hold and removal are not checked because the synchronizers
-# absorb any arrival time.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports pix_rst_n]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports apb_rst_n]
-set_false_path -hold -from [get_ports {pix_rst_n apb_rst_n}]
+# clock from the port to the registers instead, and hold and removal are not checked because
+# the synchronizers absorb any arrival time. A reset reaches an output port only through the
+# scan bypass, and that path keeps the ordinary budget of the port's clock.
+set_max_delay 7.272 -ignore_clock_latency -from [get_ports pix_rst_n] -to [all_registers]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports apb_rst_n] -to [all_registers]
+set_false_path -hold -from [get_ports {pix_rst_n apb_rst_n}] -to [all_registers]
 
 # CLOCK CROSSINGS
-# Toggles, levels and held words cross between the two asynchronous clocks. Each path is
-# bounded by one pix_clk period, so the skew between any two crossing bits (the acknowledge
-# against the pixel reset status, or held data against its request) stays below one period
-# of either receiving clock. Hold is not checked because the synchronizers and the held-data
-# handshake tolerate any arrival time.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks pix_clk]
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks apb_clk]
+# Toggles, levels and held words cross between the registers of the two asynchronous
+# clocks. Each such path is bounded by one pix_clk period, so the skew between any two
+# crossing bits (the acknowledge against the pixel reset status, or held data against its
+# request) stays below one period of either receiving clock. Hold is not checked because
+# the synchronizers and the held-data handshake tolerate any arrival time. The bounds name
+# registers at both ends, so that ports with a delay on both clocks are not caught.
+set apb_registers [all_registers -clock apb_clk]
+set pixel_registers [all_registers -clock pix_clk]
+set_max_delay 7.272 -ignore_clock_latency -from $apb_registers -to $pixel_registers
+set_false_path -hold -from $apb_registers -to $pixel_registers
+set_max_delay 7.272 -ignore_clock_latency -from $pixel_registers -to $apb_registers
+set_false_path -hold -from $pixel_registers -to $apb_registers
+
+# TEST PINS IN THE LAYOUT FLOW
+if {[info exists ::lgc_scan_free] && $::lgc_scan_free} {
+    # scan_en and scan_mode carry a delay on each clock, so that the registers and ports of
+    # each clock time them against their own clock. A delay on one clock paired with an
+    # endpoint of the other clock is no path that the tester drives, so those pairs are false.
+    set_false_path -from [get_clocks pix_clk] -through $test_pins -to [get_clocks apb_clk]
+    set_false_path -from [get_clocks apb_clk] -through $test_pins -to [get_clocks pix_clk]
+}

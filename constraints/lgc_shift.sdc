@@ -70,15 +70,18 @@ set_input_delay {*}$apb_clock -min 0.0 [get_ports apb_rst_n]
 
 # With the synchronizers bypassed each reset reaches every register clear of its clock. The
 # tester changes the resets only while the clocks stand still, so each gets a bound of 20 ns
-# from the port in place of a recovery check, and no removal check.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports {pix_rst_n apb_rst_n}]
-set_false_path -hold -from [get_ports {pix_rst_n apb_rst_n}]
+# from the port to the registers in place of a recovery check, and no removal check. The
+# paths on to the output ports keep the ordinary budget of the port's clock.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {pix_rst_n apb_rst_n}] -to [all_registers]
+set_false_path -hold -from [get_ports {pix_rst_n apb_rst_n}] -to [all_registers]
 
 # CLOCK CROSSINGS
-# The functional crossings are still timed in this mode, so they keep their bound of one
-# pix_clk period. Hold is not checked because the synchronizers and the held-data handshake
-# tolerate any arrival time.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks pix_clk]
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks apb_clk]
+# The functional crossings are still timed in this mode, so the paths between the
+# registers of the two clocks keep their bound of one pix_clk period. Hold is not checked
+# because the synchronizers and the held-data handshake tolerate any arrival time.
+set apb_registers [all_registers -clock apb_clk]
+set pixel_registers [all_registers -clock pix_clk]
+set_max_delay 7.272 -ignore_clock_latency -from $apb_registers -to $pixel_registers
+set_false_path -hold -from $apb_registers -to $pixel_registers
+set_max_delay 7.272 -ignore_clock_latency -from $pixel_registers -to $apb_registers
+set_false_path -hold -from $pixel_registers -to $apb_registers
