@@ -6,8 +6,19 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# From the clock tree on, each corner gets its own cells and SRAMs.
+set multiple_corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""}]
+if {$multiple_corners} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # DESIGN
@@ -23,6 +34,12 @@ if {[info exists ::env(LOAD_STAGE)] && $::env(LOAD_STAGE) ne ""} {
 
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+# From the clock tree on, estimates foretell the extracted wires, which are far lighter
+# than the kit's layer values suggest. Hold repaired on the plain estimates failed once
+# extracted.
+if {$multiple_corners} {
+  set_extraction_rules_file $::env(RCX_RULES)
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Stage outputs

@@ -16,7 +16,8 @@ export LIB_FILES      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
                          $(PLATFORM_DIR)/lib/$(COEF_SRAM)_slow_1p08V_125C.lib \
                          $(PLATFORM_DIR)/lib/$(INTERP_SRAM)_slow_1p08V_125C.lib
 export SET_RC_TCL     := $(PLATFORM_DIR)/setRC.tcl
-export TRACKS_TCL     := $(PLATFORM_DIR)/make_tracks.tcl
+export RCX_RULES      := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export TRACKS_TCL     := $(CURDIR)/flow/tracks.tcl
 export PLACE_SITE     := CoreSite
 export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export MIN_ROUTING_LAYER := Metal2
@@ -55,3 +56,32 @@ export OPEN_AREA_DENSITY     := 0.12
 export IMAGE_RESOLUTION    := 4
 export REPORT_PATH_COUNT    := 10
 export SETUP_SLACK_MARGIN   := 0.0
+
+# CLOCK TREE AND REPAIR
+export TIMING_CORNERS := slow fast
+export SLOW_LIB_FILES := $(LIB_FILES)
+export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(PLATFORM_DIR)/lib/$(COEF_SRAM)_fast_1p32V_m55C.lib \
+                         $(PLATFORM_DIR)/lib/$(INTERP_SRAM)_fast_1p32V_m55C.lib
+export CLOCK_GATE_CELL   := sg13g2_slgcp_1
+export TRUNK_BUFFER      := sg13g2_buf_16
+export TRUNK_PITCH       := 150
+export CTS_BUFFERS       := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE  := 8
+export CTS_MAX_SKEW      := 0.2
+export CTS_MAX_SLEW      := 0.2
+export HOLD_SLACK_MARGIN := 0.1
+
+# ROUTING
+export GRT_ADJUST_METAL2 := 0.65
+export GRT_ADJUST_METAL3 := 0.5
+export GRT_ADJUST_UPPER  := 0.15
+export ANTENNA_CELL      := sg13g2_antennanp
+export ANTENNA_MARGIN    := 10
+export DETAILED_ROUTE_ITERATIONS := 64
+
+# FINAL
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export CELL_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export SRAM_GDS   := $(PLATFORM_DIR)/gds/$(COEF_SRAM).gds $(PLATFORM_DIR)/gds/$(INTERP_SRAM).gds
+export LAYER_MAP  := $(PLATFORM_DIR)/sg13g2.map

@@ -1,0 +1,46 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+# TRUNK
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/clock.tcl
+set_dont_touch [get_cells $trunk_buffers]
+detailed_placement
+
+# CLOCK TREES
+# Both trees are built from their clock pins, so that the branches behind the clock gates
+# are balanced against the registers clocked directly; a list of nets would build each
+# gate's branch on its own. The kit's fanout limit of 8 holds on clock nets too.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -max_slew $::env(CTS_MAX_SLEW) \
+  -apply_ndr none
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage_timing 4_cts_tree
+
+# PORT BUFFERS
+# Every switching port gets its own buffer, so that no port meets logic or a long wire
+# directly; the pixel valid input once reached the rank 0 clock gates with a 3.3 ns edge.
+buffer_ports
+
+# REPAIR AT BOTH CORNERS
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_stage_timing 4_cts
+write_stage 4_cts

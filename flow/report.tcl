@@ -1,0 +1,59 @@
+# CLOCK SINK ARRIVALS
+# Latency and spread of a clock's register and SRAM clock pins at each corner, clock
+# gates left out. Spread is taken on the late arrivals, and the derated window (latest
+# late against earliest early) is given beside it.
+proc report_clock_sinks {clock channel} {
+  set head "($clock ^) r "
+  set pins [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set late_min 1e9
+    set late_max -1e9
+    set early_min 1e9
+    set late_sum 0.0
+    set count 0
+    foreach pin $pins {
+      set cell [$pin instance]
+      if {[get_property [get_cells [get_full_name $cell]] ref_name] eq "sg13g2_slgcp_1"} {
+        continue
+      }
+      with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        continue
+      }
+      set late_min [expr {min($late_min, $late)}]
+      set late_max [expr {max($late_max, $late)}]
+      set early_min [expr {min($early_min, $early)}]
+      set late_sum [expr {$late_sum + $late}]
+      incr count
+    }
+    if {$count == 0} {
+      puts $channel [format "%-8s %-6s no sinks" $clock $corner]
+      continue
+    }
+    puts $channel [format "%-8s %-6s sinks %5d  latency min %.3f mean %.3f max %.3f  spread %.3f  derated window %.3f ns" \
+      $clock $corner $count $late_min [expr {$late_sum / $count}] $late_max \
+      [expr {$late_max - $late_min}] [expr {$late_max - $early_min}]]
+  }
+}
+
+# TIMING SUMMARY
+proc report_stage_timing {stage} {
+  set file $::env(REPORTS_DIR)/${stage}_timing.rpt
+  set channel [open $file w]
+  foreach clock {pix_clk apb_clk} {
+    report_clock_sinks $clock $channel
+  }
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    puts $channel [format "%-6s setup wns %8.3f tns %10.3f   hold wns %8.3f tns %10.3f" $corner \
+      [worst_slack -scene $corner -max] [total_negative_slack -scene $corner -max] \
+      [worst_slack -scene $corner -min] [total_negative_slack -scene $corner -min]]
+  }
+  close $channel
+  report_checks -path_delay max -group_path_count $::env(REPORT_PATH_COUNT) -endpoint_path_count 1 -format end >> $file
+  report_checks -path_delay min -group_path_count $::env(REPORT_PATH_COUNT) -endpoint_path_count 1 -format end >> $file
+  report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $file
+  report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_design_area >> $file
+}
