@@ -43,3 +43,5 @@ equiv-placed: $(RESULTS_DIR)/3_place.v
 
 early: $(RESULTS_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def
+
+include scripts/checks.mk
