@@ -2,23 +2,19 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all test ci function early check flow FORCE
+.PHONY: all test ci function early check flow signoff
 
 SIGNOFF_CONFIG := signoff/lgc.toml
 BUILD_DIR := build/lgc
-STAMP_DIR := $(BUILD_DIR)/stamps
 
 all: place
 
-# CONTENT STAMPS
-# A stamp is rewritten only when the hash of its files changes, so a stage is redone when
-# the content of its inputs changes and not when a checkout touches their dates.
-define content_stamp
-$(STAMP_DIR)/$(1).sha: FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
-endef
+# SOURCE DATES
+# Unchanged sources get their recorded dates back before make compares dates, so a stage is
+# redone when the content of its inputs changes and not when a checkout touches them.
+ifeq ($(filter clean,$(MAKECMDGOALS)),)
+$(info $(shell python3 scripts/keep_dates.py $(BUILD_DIR)/source_dates.tsv))
+endif
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -45,3 +41,12 @@ early: $(RESULTS_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def
 
 include scripts/checks.mk
+
+# SIGN-OFF
+# Rebuilds the layout to GDS, runs the sign-off command and then the project's own checks.
+# Both always run, so one report shows every miss.
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
