@@ -64,8 +64,10 @@ module lgc_apb_slave (
   );
 
   // ADDRESS DECODE
-  // Decoded in every setup phase by flops without reset, so a transfer that is already in
-  // its access phase when the reset ends is answered in the first cycle after it.
+  // Decoded by flops without reset, so a transfer that is already in its access phase when
+  // the reset ends is answered in the first cycle after it. They load in every cycle with no
+  // pixel-domain access waiting, reset included, and not only in setup phases, because a
+  // transfer held through an APB reset may have had no setup phase since the last decode.
   logic is_identity;
   logic is_status;
   logic is_bin;
@@ -82,6 +84,7 @@ module lgc_apb_slave (
   logic [2:0] decode_target;
   logic [7:0] decode_entry;
   logic [1:0] unused_byte_address;
+  logic busy;
 
   assign unused_byte_address = paddr[1:0];
 
@@ -92,7 +95,7 @@ module lgc_apb_slave (
   assign is_table = paddr[15] & (paddr[13:11] <= 3'd4);
 
   always_ff @(posedge clk) begin
-    if (psel & ~penable) begin
+    if (~busy) begin
       decode_identity <= is_identity;
       decode_status <= is_status;
       decode_bin <= is_bin;
@@ -111,7 +114,6 @@ module lgc_apb_slave (
   logic [31:0] staged_data;
   logic [2:0] staged_target;
   logic [7:0] staged_entry;
-  logic busy;
   logic finish;
   logic finish_error;
   logic [31:0] finish_data;
