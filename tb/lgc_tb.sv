@@ -50,7 +50,7 @@ module lgc_tb;
   end
 
   // DESIGN
-  logic        pix_rst_n;
+  logic        pix_rst_n = 1'b1;     // asserted at 0.1 ns, so that a falling edge is seen
   logic [71:0] pix_data = '0;
   logic        pix_valid = 1'b0;
   logic        pix_line_start = 1'b0;
@@ -59,7 +59,7 @@ module lgc_tb;
   logic        drv_valid;
   logic        drv_line_start;
   logic        drv_frame_start;
-  logic        apb_rst_n;
+  logic        apb_rst_n = 1'b1;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
   logic        apb_pwrite = 1'b0;
@@ -328,8 +328,11 @@ module lgc_tb;
   always @(posedge pix_rst_n)
     accept_edge = dut_edge + 3;
 
+  bit judging = 1'b0;
+
   always @(negedge pix_rst_n) begin
     lgc_state state;
+    judging = 1'b1;
     presented.delete();
     last_drive = '0;
     working_bin = '0;
@@ -395,7 +398,9 @@ module lgc_tb;
 
   // Outputs that leave at edge m are read before edge m+1, where the receiver samples them.
   always @(negedge pix_clk) begin
-    if (!pix_rst_n) begin
+    if (!judging) begin
+      // nothing is defined before the first reset
+    end else if (!pix_rst_n) begin
       if (drv_valid !== 1'b0 || drv_line_start !== 1'b0 || drv_frame_start !== 1'b0 || drv_data !== '0)
         fail($sformatf("drive outputs not 0 in pixel reset: valid %b data %h", drv_valid, drv_data));
     end else if (presented.size() > 0 && presented[0].edge_index + 10 == dut_edge) begin
@@ -1507,6 +1512,8 @@ module lgc_tb;
       #1;
       apb_penable = 1'b1;
       wait (apb_rst_n === 1'b1);
+      // The monitor notes the release edge on the same change, so let it run first.
+      #0;
     end else begin
       wait (apb_rst_n === 1'b1);
       @(posedge apb_clk);
@@ -1772,6 +1779,9 @@ module lgc_tb;
       initial_state = new(SEGMENTS);
       void'(add_epoch(initial_state, -1.0, -1.0));
     end
+    // Both resets start released and fall after a few clocks, so that a design that starts
+    // from a random state sees a falling reset edge. Drive outputs are judged from then on.
+    repeat (4) @(posedge apb_clk);
     #0.1;
     pix_rst_n = 1'b0;
     apb_rst_n = 1'b0;
