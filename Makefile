@@ -28,7 +28,7 @@ include tools/flow_checks.mk
 test ci: function flow check equiv-placed early
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 flow: place
 
