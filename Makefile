@@ -7,7 +7,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/lgc.toml
 BUILD_DIR := build/lgc
 
-all: place
+all: views
 
 # SOURCE DATES
 # Unchanged sources get their recorded dates back before make compares dates, so a stage is
@@ -21,6 +21,7 @@ include tools/pnr.mk
 include tools/equiv.mk
 -include tools/bench.mk
 include tools/flow_checks.mk
+include tools/views.mk
 
 # TESTS
 # The test command that CI runs: the bench, the flow through placement, the floorplan check,
