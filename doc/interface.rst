@@ -269,7 +269,10 @@ frame may use either value.
 APB transfers
 -------------
 
-The slave takes one transfer at a time, in the order issued.
+The slave takes one transfer at a time, in the order issued. It assumes an
+APB4 master: every access phase follows a setup phase, except one held
+through an APB reset, and ``PADDR``, ``PWRITE``, ``PWDATA`` and ``PSTRB`` hold
+from the setup phase until ``PREADY``.
 
 * APB-domain registers (``ID``, ``STATUS``) and every refusal that is decided
   at once (strobes, unmapped address, unmatched half 1, pixel domain in

@@ -1638,6 +1638,7 @@ module lgc_tb;
     apb_result result;
     logic [31:0] status;
     logic [63:0] old_value;
+    logic [63:0] new_value;
     logic [63:0] found;
     logic [31:0] old_breakpoint;
     bit staged_ok;
@@ -1689,6 +1690,32 @@ module lgc_tb;
     wait_link();
     idle_pix(50);
     check_entry(TABLE_BANK_A, 150);
+
+    // half 1 waits for the link, and the clock restarts within the timeout
+    // The request leaves only when the link comes up, long after the first access cycle.
+    new_value = {$urandom, $urandom};
+    pix_clock_running = 1'b0;
+    idle_apb(2);
+    reset_pulse(1'b0, 1'b1);
+    apb_write(table_address(0, TABLE_INTERP_RED + 1, 151, 0), new_value[31:0], result);
+    expect_result(result, 1'b0, 0, "half 0 while the link waits for pix_clk");
+    read_status(status);
+    if (status[2:0] !== 3'b110)
+      fail($sformatf("STATUS %h with a staged half and the link down, expected 6", status));
+    next = latest_state().copy();
+    next.write_entry(TABLE_INTERP_RED + 1, 151, new_value);
+    fork
+      apb_write(table_address(1, TABLE_INTERP_RED + 1, 151, 1), new_value[63:32], result, next);
+      begin
+        idle_apb($urandom_range(200, 40));
+        pix_clock_running = 1'b1;
+      end
+    join
+    expect_result(result, 1'b0, WAIT_SOME, "half 1 that waited for the link");
+    read_status(status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("STATUS %h after a half 1 that waited for the link", status));
+    check_entry(TABLE_INTERP_RED + 1, 151);
 
     // pixel reset held low
     pix_rst_n = 1'b0;
