@@ -45,3 +45,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - not run
      - 554,086 after repair
      - `place-a2 <place-a2.rst>`_
+   * - signoff-a1
+     - GDS, whole sign-off
+     - -0.444 (func, slow)
+     - -2.613
+     - +0.078 (fast)
+     - 9,777 over the adjusted capacity
+     - 0
+     - 571,505
+     - `signoff-a1 <signoff-a1.rst>`_
