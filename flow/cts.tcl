@@ -9,11 +9,15 @@ detailed_placement
 # CLOCK TREES
 # Both trees are built from their clock pins, so that the branches behind the clock gates
 # are balanced against the registers clocked directly; a list of nets would build each
-# gate's branch on its own. The kit's fanout limit of 8 holds on clock nets too.
+# gate's branch on its own. The kit's fanout limit of 8 holds on clock nets too. The slew
+# aim holds at the slow corner, and a leaf covers a small cluster: one leaf that gathered
+# registers of the table controller and of both lanes reached 195 ps at the typical corner
+# once routed.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -max_skew $::env(CTS_MAX_SKEW) \
   -max_slew $::env(CTS_MAX_SLEW) \
   -apply_ndr none

@@ -15,5 +15,5 @@ write_def $::env(RESULTS_DIR)/final.def
 write_verilog $::env(RESULTS_DIR)/final.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_extracted_parasitics 6_final
 report_stage_timing 6_final

@@ -37,6 +37,21 @@ proc report_clock_sinks {clock channel} {
   }
 }
 
+# EXTRACTED PARASITICS BY CORNER
+# Each corner is extracted with its own rules and read back from SPEF, since one extraction
+# serves every corner of the session.
+proc read_extracted_parasitics {stage} {
+  foreach corner $::env(CORNERS) {
+    set spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+    extract_parasitics -ext_model_file $::corner_rules($corner)
+    write_spef $spef
+    lappend files $corner $spef
+  }
+  foreach {corner spef} $files {
+    read_spef -corner $corner $spef
+  }
+}
+
 # TIMING SUMMARY
 proc report_stage_timing {stage} {
   set file $::env(REPORTS_DIR)/${stage}_timing.rpt

@@ -33,8 +33,10 @@ set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 set sinks [$port_net getITerms]
 set input_net $port_net
 for {set stage 0} {$stage < $stages} {incr stage} {
+  # Buffers and nets get different names, because a netlist reader refuses a cell that is
+  # named like a signal.
   set buffer [odb::dbInst_create $block $trunk_master pix_clk_trunk_$stage]
-  set output_net [odb::dbNet_create $block pix_clk_trunk_$stage]
+  set output_net [odb::dbNet_create $block pix_clk_trunk_net_$stage]
   $output_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm X] connect $output_net
