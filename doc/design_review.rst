@@ -175,3 +175,26 @@ Second review: crossing and resets
        cleared by either reset, a refused first half and every second half.
        An unmatched second half is refused with no write.
      - ``+test=staging``
+
+Changes after the review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - With the gap column at 80 um, about 300 vertical nets (table buses and
+       lane nets crossing the coefficient rows) met about 200 usable tracks,
+       and global routing overflowed by about 10,000 tracks around the gap.
+     - high
+     - Gap column 200 um wide; the east corridor narrows to about 300 um,
+       which still holds the drive bank and leaves about 280 um of north edge
+       for revision B's 99 pins.
+     - Global route overflow in runs/ (signoff-a2) and the floorplan check's
+       keep-outs and pin sides

@@ -154,7 +154,10 @@ Clocking
      - scan chains
 
 ``pix_clk`` enters at the south edge in the gap column between the
-coefficient and interpolation macros, and its trunk runs up that column. Skew
+coefficient and interpolation macros. A trunk of five strong buffers climbs
+that column to the center of the core, and the tree is built below its top
+buffer to every register and SRAM clock pin, with leaf clusters of at most
+80 um and a slew aim of 0.12 ns at the slow corner. Skew
 over every pixel-clock register and SRAM clock pin stays within 0.6 ns at
 every corner, because the revision B ECO cannot rebuild the tree. The SRAMs
 are clocked with the register leaves and get no planned advance: a buffered
@@ -246,9 +249,16 @@ Heights, north to south, at a core height of 1,269 um:
      - lane 1 mirror
      - 546.4
 
-Widths, west to east: coefficient column 784.5, gap column about 80,
-interpolation column 596.5, and the east corridor takes the rest (about 440
-um at 1,903 um), free of macros over the full height.
+Widths, west to east: coefficient column 784.5, gap column 200,
+interpolation column 596.5, and the east corridor takes the rest (about 300
+um at a core width of 1,883 um), free of macros over the full height.
+
+The gap column was first planned at about 80 um. There it carried about 300
+vertical nets (the table read and write buses and lane nets crossing the
+coefficient rows) against about 200 usable tracks, and global routing
+overflowed by about 10,000 tracks. At 200 um the overflow fell below 200. The
+east corridor still holds the drive register bank, and revision B's 99 pins
+fit in about 280 um of the north edge above it (a pitch of 2.8 um).
 
 The channels under the coefficient fields hold the coefficient registers and
 multipliers, about 55% full with scan flops, and are held near 60% placement
