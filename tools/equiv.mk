@@ -1,7 +1,7 @@
 # EQUIVALENCE
 # Proves EQUIV_NETLIST equal to the RTL. The checker refuses paths through a link and inputs
 # in its own folder, so it runs in the real folder with its inputs in in/.
-EQUIV_NETLIST ?= build/lgc/synth/lgc.v
+EQUIV_NETLIST ?= $(SYNTH_DIR)/lgc.v
 EQUIV_STAGES ?= build/lgc/synth/stages
 EQUIV_DIR ?= build/lgc/equiv
 EQUIV_WALL_S ?= 3600

@@ -1,6 +1,6 @@
 # SYNTHESIS
 # The netlist goes beside the layout stages, so a run in another RESULTS_DIR keeps its own.
-SYNTH_DIR := $(or $(RESULTS_DIR),$(BUILD_DIR))/synth
+SYNTH_DIR := $(abspath $(or $(RESULTS_DIR),$(BUILD_DIR))/synth)
 SYNTH_SDC := constraints/lgc_func.sdc
 RTL_FILES := $(shell sed -e 's/[#].*//' rtl/lgc.f)
 
