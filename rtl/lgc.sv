@@ -115,9 +115,7 @@ module lgc (
   logic table_write;
   logic [7:0] table_entry;
   logic [63:0] table_wdata;
-  logic [119:0] coef_a_words;
-  logic [95:0] coef_b_words;
-  logic [287:0] interp_words;
+  logic [127:0] read_words;
 
   lgc_table_control table_control (
     .clk               (pix_clk),
@@ -143,9 +141,7 @@ module lgc (
     .table_write       (table_write),
     .table_entry       (table_entry),
     .table_wdata       (table_wdata),
-    .coef_a_words      (coef_a_words),
-    .coef_b_words      (coef_b_words),
-    .interp_words      (interp_words)
+    .read_words        (read_words)
   );
 
   // LANES
@@ -163,9 +159,7 @@ module lgc (
     .table_write  (table_write),
     .table_entry  (table_entry),
     .table_wdata  (table_wdata),
-    .coef_a_word  (coef_a_words[59:0]),
-    .coef_b_word  (coef_b_words[47:0]),
-    .interp_words (interp_words[143:0]),
+    .read_word    (read_words[63:0]),
     .drive        (drv_data[47:0])
   );
 
@@ -183,9 +177,7 @@ module lgc (
     .table_write  (table_write),
     .table_entry  (table_entry),
     .table_wdata  (table_wdata),
-    .coef_a_word  (coef_a_words[119:60]),
-    .coef_b_word  (coef_b_words[95:48]),
-    .interp_words (interp_words[287:144]),
+    .read_word    (read_words[127:64]),
     .drive        (drv_data[95:48])
   );
 

@@ -13,9 +13,7 @@ module lgc_lane (
   input  logic table_write,
   input  logic [7:0] table_entry,
   input  logic [63:0] table_wdata,
-  output logic [59:0] coef_a_word,
-  output logic [47:0] coef_b_word,
-  output logic [143:0] interp_words,
+  output logic [63:0] read_word,
   output logic [47:0] drive
 );
 
@@ -26,16 +24,26 @@ module lgc_lane (
 
   assign unused_write_bits = table_wdata[63:60];
 
-  // TABLE READ RETURN
-  // A table read opens the pin register at the edge after the SRAM edge.
+  // TABLE READ FLAGS
+  // A table read opens the pin register at the edge after the SRAM edge, and the read word
+  // register at the edge after that.
   logic coef_a_read;
   logic coef_b_read;
   logic [2:0] interp_read;
+  logic coef_a_return;
+  logic coef_b_return;
+  logic [2:0] interp_return;
 
   always_ff @(posedge clk) begin
     coef_a_read <= table_coef_a & ~table_write;
     coef_b_read <= table_coef_b & ~table_write;
     interp_read <= table_interp & ~{3{table_write}};
+  end
+
+  always_ff @(posedge clk) begin
+    coef_a_return <= coef_a_read;
+    coef_b_return <= coef_b_read;
+    interp_return <= interp_read;
   end
 
   // CLOCK GATES
@@ -47,6 +55,7 @@ module lgc_lane (
   logic r6_clock;
   logic r7_clock;
   logic [2:0] interp_clock;
+  logic read_word_clock;
 
   lgc_clock_gate r0_gate (
     .clk       (clk),
@@ -106,6 +115,13 @@ module lgc_lane (
     );
   end
 
+  lgc_clock_gate read_word_gate (
+    .clk       (clk),
+    .enable    (coef_a_return | coef_b_return | (|interp_return)),
+    .scan_en   (scan_en),
+    .gated_clk (read_word_clock)
+  );
+
   // R0 INPUT
   logic [35:0] component_r0;
 
@@ -157,6 +173,8 @@ module lgc_lane (
   );
 
   // R2 COEFFICIENT PINS
+  logic [59:0] coef_a_word;
+  logic [47:0] coef_b_word;
   logic [35:0] component_r2;
 
   always_ff @(posedge coef_a_clock) begin
@@ -212,6 +230,7 @@ module lgc_lane (
   end
 
   // R7 INTERPOLATION PINS
+  logic [143:0] interp_words;
   logic [41:0] target_r7;
 
   for (genvar c = 0; c < 3; c++) begin : interp_pins
@@ -240,5 +259,23 @@ module lgc_lane (
       .drive   (drive[16*c +: 16])
     );
   end
+
+  // TABLE READ WORD
+  // The word is picked here beside the pin registers, so each lane sends the table control
+  // one registered 64-bit bus instead of all five pin registers. The flags are one-hot.
+  logic [59:0] read_select;
+  logic [59:0] read_value;
+
+  assign read_select = ({60{coef_a_return}} & coef_a_word)
+                     | ({60{coef_b_return}} & {12'd0, coef_b_word})
+                     | ({60{interp_return[0]}} & {12'd0, interp_words[47:0]})
+                     | ({60{interp_return[1]}} & {12'd0, interp_words[95:48]})
+                     | ({60{interp_return[2]}} & {12'd0, interp_words[143:96]});
+
+  always_ff @(posedge read_word_clock) begin
+    read_value <= read_select;
+  end
+
+  assign read_word = {4'd0, read_value};
 
 endmodule

@@ -25,9 +25,7 @@ module lgc_table_control (
   output logic table_write,
   output logic [7:0] table_entry,
   output logic [63:0] table_wdata,
-  input  logic [119:0] coef_a_words,    // lane L at [60*L +: 60]
-  input  logic [95:0] coef_b_words,     // lane L at [48*L +: 48]
-  input  logic [287:0] interp_words     // lane L at [144*L +: 144]
+  input  logic [127:0] read_words       // lane L at [64*L +: 64]
 );
 
   localparam int BREAKPOINTS = lgc_pkg::BREAKPOINTS;
@@ -39,6 +37,7 @@ module lgc_table_control (
     SLOT,
     ISSUED,
     PIN,
+    SELECT,
     HOLD
   } state_t;
 
@@ -121,6 +120,9 @@ module lgc_table_control (
           state <= command_write ? IDLE : PIN;
         end
         PIN: begin
+          state <= SELECT;
+        end
+        SELECT: begin
           state <= HOLD;
         end
         default: begin
@@ -253,17 +255,9 @@ module lgc_table_control (
 
   assign lane = command_address[12];
 
-  always_comb begin
-    case (command_target)
-      3'd0: table_word = {4'd0, lane ? coef_a_words[119:60] : coef_a_words[59:0]};
-      3'd1: table_word = {16'd0, lane ? coef_b_words[95:48] : coef_b_words[47:0]};
-      3'd2: table_word = {16'd0, lane ? interp_words[191:144] : interp_words[47:0]};
-      3'd3: table_word = {16'd0, lane ? interp_words[239:192] : interp_words[95:48]};
-      default: table_word = {16'd0, lane ? interp_words[287:240] : interp_words[143:96]};
-    endcase
-  end
+  assign table_word = lane ? read_words[127:64] : read_words[63:0];
 
-  // The holding register takes the pin register one edge after that caught the read word,
+  // The holding register takes the lane's read word one edge after the lane registered it,
   // and the acknowledge toggles at the same edge.
   assign hold_read = ((state == REGISTER) & ~command_write) | (state == HOLD);
 
