@@ -198,3 +198,14 @@ Changes after the review
        for revision B's 99 pins.
      - Global route overflow in runs/ (signoff-a2) and the floorplan check's
        keep-outs and pin sides
+   * - 17
+     - The table read return selected from all ten SRAM pin registers (504
+       bits from both halves of the die) into one holding register in one
+       cycle: -0.444 ns at the slow corner on 8 wire-bound levels, and part
+       of the gap column's congestion.
+     - medium
+     - A registered 64-bit read word in each lane; the table controller
+       chooses between the two lanes one edge later. Reads already wait for
+       the crossing, so no port timing changes.
+     - ``+test=tables`` (every SRAM of both lanes read back in single-cycle
+       gaps), and the slack and congestion of signoff-a2

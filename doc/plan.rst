@@ -113,7 +113,11 @@ Table access and crossing
 APB transfers cross into the pixel domain with a request and acknowledge
 toggle pair through two-flop synchronizers. Address, data and strobes are
 held in APB-domain flops without reset until the acknowledge returns, and
-read data is held in the pixel domain in the same way. A table access uses an
+read data is held in the pixel domain in the same way. A read word is caught
+by the register at the SRAM pins, taken into its lane's 64-bit read word
+register at the next edge, and copied from there into the read holding
+register one edge later, so only one 64-bit bus a lane crosses the die to the
+table controller. A table access uses an
 SRAM only at an edge where no valid pair is in the rank that drives its
 address (R0 for the coefficient banks, R5 for the interpolation tables), so
 pixels are never delayed. A 64-bit entry is written whole from a staged first
