@@ -60,6 +60,12 @@ scheme = "qualified"
 from = ["table_control.read_data"]
 reason = "read word held in the pixel domain until the next request; the APB half loads it only after the synchronized acknowledge"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below the word; every register is a 32-bit word and the interface ignores these bits"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
