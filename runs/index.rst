@@ -54,3 +54,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 571,505
      - `signoff-a1 <signoff-a1.rst>`_
+   * - signoff-a2
+     - GDS, whole sign-off
+     - +0.649 (func, slow)
+     - 0
+     - +0.112 (fast)
+     - 193
+     - 0
+     - 576,836
+     - `signoff-a2 <signoff-a2.rst>`_
