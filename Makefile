@@ -22,6 +22,7 @@ include tools/equiv.mk
 -include tools/bench.mk
 include tools/flow_checks.mk
 include tools/views.mk
+include tools/eco.mk
 
 # TESTS
 # The test command that CI runs: the bench, the flow through placement, the floorplan check,
@@ -46,8 +47,12 @@ include scripts/checks.mk
 # SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command and then the project's own checks.
 # Both always run, so one report shows every miss.
-signoff: gds
+# Revision B is the ECO on revision A's routed database and is signed off after it.
+signoff: gds revb
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/lgc_revb.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_BUILD=$(REVB_DIR) CHECK_DIR=$(REVB_DIR)/checks \
+	  SCAN_SHIFT_CHAINS=$(RESULTS_DIR)/reports/scan_chains.rpt || status=1; \
 	exit $$status
