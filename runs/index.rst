@@ -63,3 +63,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 576,836
      - `signoff-a2 <signoff-a2.rst>`_
+   * - signoff-a3
+     - GDS, SIGNOFF PASS
+     - +0.376 (func, slow)
+     - 0
+     - +0.109 (fast)
+     - 2
+     - 0
+     - 584,006
+     - `signoff-a3 <signoff-a3.rst>`_

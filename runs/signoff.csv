@@ -1,0 +1,16 @@
+name,figure,value
+lgc,bench_latency_cycles,11
+lgc,bench_mpixel_per_s,275.03
+lgc,cell_area_um2,584006
+lgc,core_area_um2,2.35669e+06
+lgc,die_area_um2,2.42514e+06
+lgc,excepted_endpoints,1406
+lgc,exceptions,17
+lgc,hold_slack_ns,0.109036
+lgc,max_delays_ns,27.272
+lgc,period_ns,7.272
+lgc,power_mw,44.4304
+lgc,setup_slack_ns,0.375752
+lgc,synth_cells,34094
+lgc,timed_endpoints,16150
+lgc,wire_length_um,2.49212e+06
