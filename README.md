@@ -10,31 +10,44 @@ with ten SRAMs, at 137.5 MHz.
 
 ![revision A layout: SRAMs grey, lane 0 blue, lane 1 green, control purple, clock tree red](doc/layout.png)
 
+## Status
+
+- **Revision A is signed off**: SIGNOFF PASS with 29 checks passed, and the
+  project's own checks passed, in run [signoff-a3](runs/signoff-a3.rst) on
+  commit e05904e. The figures below come from that run.
+- **RTL freeze** is at commit 87e7d2e. A later RTL change needs a reason from
+  a report, a review or a failing test, written in its commit message.
+- **Revision B** (the I/O ECO that moves the drive pins to the north edge and
+  tightens the pixel budgets to 3.27 ns) is scripted in `eco/` with its own
+  configuration `signoff/lgc_revb.toml`; see [revb-eco](runs/revb-eco.rst).
+
 ## Targets and results
 
-Revision A is not signed off yet. The last whole sign-off run
-([signoff-a1](runs/signoff-a1.rst), commit 143b99b) ended SIGNOFF FAIL with 18
-checks passed, DRC and LVS clean; the misses are listed in
-[signoff/pending](signoff/pending). Revision B (the I/O ECO) is in progress.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| pixel clock | 137.5 MHz (7.272 ns) | setup -0.444 ns at slow, +1.036 typical, +1.300 fast | signoff-a1 |
-| hold | >= 0 at slow and fast | +0.371 slow, +0.078 fast | signoff-a1 |
-| throughput | 275 Mpixel/s | 275.03 Mpixel/s | bench `+test=workload` |
-| latency | at most 11 cycles | 11 cycles | bench `+test=workload` |
-| cells | about 32,000 | 33,817 after synthesis, `SEGMENTS` 8 | [synth-segments](runs/synth-segments.rst), signoff-a1 |
-| starting utilization | 56% | 56.00% | floorplan check |
-| pixel-clock skew | <= 0.6 ns | 0.331 ns slow (own script) | signoff-a1 |
-| clock-pin slew, typical | <= 150 ps | 195 ps at 5 of 3,500 pins | signoff-a1 |
-| static IR drop | <= 3% per rail | not measured (netlist reader stopped) | signoff-a1 |
-| DRC, LVS | clean | 0, clean | signoff-a1 |
-| TopMetal2 | nothing drawn | 0 shapes (own script) | signoff-a1 |
+| target | specification | measured (revision A) |
+|---|---|---|
+| pixel clock, setup at slow / typ / fast | 137.5 MHz (7.272 ns), 5% OCV, 220 ps | +0.376 / +1.108 / +1.335 ns |
+| hold at slow / fast | >= 0, 50 ps uncertainty | +0.387 / +0.109 ns |
+| scan shift (25 MHz) setup / hold | >= 0 | +5.453 / +0.109 ns |
+| pixel input and drive output budget | 2.55 ns outside | met in every mode and corner |
+| APB budget | 9 ns each way | met |
+| throughput | 275 Mpixel/s | 275.03 Mpixel/s (bench `+test=workload`) |
+| latency | at most 11 cycles | 11 cycles |
+| cells | about 32,000 | 34,094 after synthesis at `SEGMENTS` 8 ([synth-segments](runs/synth-segments.rst)) |
+| starting utilization | 56% | 56.00% (floorplan check); 58.6% after tree and repair |
+| outline | 3:2 | core 1,889.28 x 1,247.40 um, die 1,909.44 x 1,270.08 um |
+| pixel-clock skew, every corner | <= 0.6 ns | 0.308 / 0.276 / 0.249 ns at slow / typ / fast (own script) |
+| clock-pin slew at typical | <= 150 ps | 79 ps |
+| static IR drop | <= 3% per rail | 0.06% (0.74 mV) at 44.4 mW |
+| layers | signals Metal1 to Metal5, grid to TopMetal1 | as specified; nothing on TopMetal2 (own script) |
+| DRC, LVS | clean, no waiver | 0 markers, clean |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 28 of 30 and 17 of 20 |
 
 ## Using the repository
 
 | command | does |
 |---|---|
+| `make` | the whole flow to GDS and the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/` |
+| `make signoff` | rebuilds both revisions from RTL to GDS, runs the sign-off command on each and the own checks |
 | `make test` | the test command, which CI runs: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout |
 | `make synth`, `make place` | synthesis, and the layout through detailed placement, into `build/lgc/` |
 | `make bench`, `make bench-verilator` | the bench runs in the simulator or in Verilator |
