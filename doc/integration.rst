@@ -31,7 +31,11 @@ Views
 
 Each timing view is written in a session with only its own corner loaded,
 from constraints without a driving cell on the ports, so that the fast view
-carries fast clock-to-output delays.
+carries fast clock-to-output delays. The timing model drops the block's
+exceptions that end on inner pins (the crossing and reset bounds), so the
+views time those arcs more tightly than the block's own sign-off does. The
+slow and fast SPEF are the typical extraction with capacitance scaled by 1.12
+and 0.88, as the block's sign-off does.
 
 Pins
 ----
@@ -43,7 +47,10 @@ edge; APB in the south-east; clocks, resets and scan in the gap column on the
 south edge. Signal pins are on Metal2 (south) and Metal3 (west, east).
 
 Revision B moves the drive bus, its valid and syncs to the east half of the
-north edge. All other pins stay where revision A puts them.
+north edge, in the order of ``eco/pins_revb.txt`` (west to east, on Metal2, at
+a pitch of 4.05 um above the east corridor). All other pins stay where
+revision A puts them. ``make revb`` writes revision B under
+``build/lgc_revb/``.
 
 Clocks and budgets
 ------------------
