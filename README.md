@@ -42,6 +42,27 @@ with ten SRAMs, at 137.5 MHz.
 | DRC, LVS | clean, no waiver | 0 markers, clean |
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 28 of 30 and 17 of 20 |
 
+## Known weaknesses
+
+- The block has 34,094 cells after synthesis against the estimate of about
+  32,000, at the smallest allowed `SEGMENTS` (8); the multipliers and sums of
+  the two lanes are most of it.
+- Five mutants survive the bench, all in the APB slave. Two (the decode flops
+  loaded or cleared while an access waits) show only with an APB master that
+  breaks APB4, which the interface excludes; two (`finish_data` loading one
+  edge early, `acknowledged` forced in `link_ready`) change nothing at the
+  ports by argument, not by proof; one (the request sent one `apb_clk` cycle
+  later) adds one wait state, which the interface does not bound.
+- The pin order of revision B follows the drive registers of an earlier
+  placement of revision A, so some of its nets cross; timing at 3.27 ns has
+  room for that.
+- The timing views leave out the exceptions that end on inner pins, and the
+  slow and fast SPEF are scaled from the typical extraction.
+- IR drop assumes a top-level TopMetal2 grid at a 100 um pitch per rail that
+  feeds every strap crossing; the top level's own drop is not included.
+- The first global route still reports 2 tracks of overflow, on edges with
+  free tracks; detailed routing ends with no violation.
+
 ## Using the repository
 
 | command | does |
