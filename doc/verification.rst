@@ -1,0 +1,89 @@
+Verification
+============
+
+The block is verified at its ports against a bit-exact reference model, and
+its layout is judged by the sign-off command. This note lists the bench runs
+and the project's own checks, and the bad input on which each own check was
+seen to fail.
+
+Bench
+-----
+
+The self-checking testbench (``tb/lgc_tb.sv``) instantiates ``lgc`` once and
+checks every output in every cycle against the model
+(``model/lgc_model_pkg.sv``). Stimulus is generated in the bench from fixed
+seeds. All ten runs take about 3 s in Verilator and 14 s in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - valid every cycle with loaded tables; ``FIGURE mpixel_per_s`` 275.03 and
+       ``FIGURE latency_cycles`` 11; the activity for power
+   * - ``tables``
+     - load and read-back of every SRAM of both lanes, with accesses in
+       single-cycle gaps between valid pairs
+   * - ``search``
+     - targets below, at and above each breakpoint, breakpoints not ascending,
+       and a model sweep at 8, 12 and 16 segments
+   * - ``extremes``
+     - zero and full-scale components, saturation both ways, negative
+       coefficients, duty clamping
+   * - ``rewrite``
+     - table, breakpoint and bin writes during video with one free cycle a
+       line, against the old and new value rule
+   * - ``staging``
+     - staged halves, unmatched and refused halves, a reset between halves
+   * - ``resets``
+     - each reset alone in mid-traffic, in every cycle of a table write and
+       of a crossing transfer, and both together; both lanes read back
+   * - ``reset_start``
+     - minimum-length resets from a random start, and an access on each port
+       at the first accepted edge
+   * - ``stopped``
+     - accesses with ``pix_clk`` stopped, with the pixel reset held, during a
+       stream without gaps, and an APB reset while ``pix_clk`` is stopped
+   * - ``latency``
+     - random valid with line and frame starts; alignment of valid, flags and
+       data, and held drive data while ``drv_valid`` is low
+
+The simulator also runs ``reset_start`` from a random two-state start of the
+whole design. The checker was seen to fail with a rounding constant of 2047
+in place of 2048 in the model (30 errors in ``workload``). Coverage is 100%
+of lines and branches. Mutants: 28 of 30 over all modules and 17 of 20 in
+control logic are caught; the survivors are listed in the README.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - seen to fail on
+   * - ``scan_shift.py``
+     - every chain shifts a pattern by exactly its length
+     - two flops of chain 3 with their scan inputs swapped, and chain 3 cut
+   * - ``four_state.py``
+     - no control output unknown after minimum-length resets, RTL and netlist
+     - the valid pipe without its reset, in the RTL and in the netlist
+   * - ``clock_skew.py``
+     - pix_clk skew within 0.6 ns at slow, typical and fast
+     - one leaf buffer's input moved to the clock root (1.698 ns at slow)
+   * - ``check_topmetal2.py``
+     - no shape on TopMetal2
+     - one TopMetal2 box added to a copy of the GDS
+   * - ``check_floorplan.py``
+     - utilization, keep-outs, pin sides, macro orientation, region density,
+       chains and layers on the placed design
+     - a copy of the placed DEF with one macro turned
+   * - ``flow/check_stage.tcl``
+     - constraints complete, macros legal, supplies connected on the placed
+       stage
+     - a constraint naming a missing port, and a macro moved onto another
+   * - equivalence (``make equiv``)
+     - the netlist equals the RTL
+     - one gate of a netlist copy changed from NAND to NOR

@@ -108,4 +108,6 @@ script is needed beyond the command's own clock-slew check.
   transfers and resets
 - [doc/design_review.rst](doc/design_review.rst): review findings and the
   tests that cover them
+- [doc/verification.rst](doc/verification.rst): bench runs and the own checks
+- [doc/integration.rst](doc/integration.rst): views, pins, budgets and power for the top level
 - [runs/index.rst](runs/index.rst): the run table and records
