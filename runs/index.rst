@@ -72,3 +72,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 584,006
      - `signoff-a3 <signoff-a3.rst>`_
+   * - revb-1
+     - revision B ECO, GDS, SIGNOFF PASS
+     - +0.358 (func, slow)
+     - 0
+     - +0.109 (fast)
+     - incremental
+     - 0
+     - 585,070
+     - `revb-eco <revb-eco.rst>`_

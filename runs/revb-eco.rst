@@ -5,9 +5,9 @@ Revision B moves the 99 drive pins (``drv_data[95:0]``, ``drv_valid``,
 ``drv_line_start``, ``drv_frame_start``) from the upper half of the east edge to
 the east half of the north edge, and tightens both pixel budgets from 2.55 to
 3.27 ns. ``make revb`` runs ``eco/revb.tcl`` on revision A's final database
-and writes ``build/lgc_revb/final.{odb,def,v,gds}``. This run started from the
-revision A database in ``build/lgc`` (80 um gap column), and the whole ECO took
-about 15 seconds on 8 threads.
+and writes ``build/lgc_revb/final.{odb,def,v,gds}``. The first trial, recorded below, started from an earlier revision A database
+(80 um gap column); the whole ECO takes about 15 seconds on 8 threads. The
+last section records the sign-off of revision B on the signed-off revision A.
 
 Pins and repair
 ---------------
@@ -188,12 +188,42 @@ of setup slack at the slow corner and +0.184 ns of hold at the fast one, the
 worst port slew was 0.349 ns, and the router and antenna checker reported no
 violation. That netlist was proved equal to the committed RTL.
 
-Not run
--------
+Sign-off of revision B
+----------------------
 
-DRC, LVS and a whole sign-off of revision B were not run, nor the project's
-own checks (scan shift, four-state simulation, clock skew, TopMetal2) on its
-netlist and layout. The equivalence check of ``make equiv-revb`` against the
-RTL of the checkout fails for revision A's netlist as well, because
-``build/lgc`` is older than commit e20026a. Revision B must be rebuilt and
-signed off once revision A has been rebuilt from the current flow.
+``make revb`` on the signed-off revision A (run signoff-a3, frozen RTL),
+then ``signoff run signoff/lgc_revb.toml --record`` and the own checks on
+``build/lgc_revb``, from a checkout of commit 4e47ed7::
+
+    SIGNOFF PASS lgc_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  frozen       7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 1225 s
+    PASS  lvs          11 of 11 items passed, 498 s
+    own checks passed: scan-shift four-state clock-skew topmetal2
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision B
+   * - cells added, resized, moved, removed
+     - 94, 86, 83, 0 (at most 263 of 41,172 placed cells, 0.64%, against 4%)
+   * - nets rerouted
+     - 304
+   * - setup slack, func, slow / typ / fast (ns)
+     - +0.358 / +1.108 / +1.335
+   * - hold slack, func, slow / typ / fast (ns)
+     - +0.387 / +0.208 / +0.109
+   * - pixel and drive budgets
+     - 3.27 ns outside, met in every mode and corner
+   * - clock skew, sign-off; own script at slow (ns)
+     - 0.279; 0.308 (the tree is unchanged)
+   * - static IR drop
+     - 0.06% at 44.6 mW
+   * - DRC, LVS
+     - 0 markers, clean
+
+The frozen check compares revision B with revision A's final DEF: ports,
+logic, clock tree, pins, pin order and outline are unchanged but for the 99
+drive pins. The equivalence and rtl checks prove the final netlist equal to
+the frozen RTL.
