@@ -17,30 +17,34 @@ with ten SRAMs, at 137.5 MHz.
   commit e05904e. The figures below come from that run.
 - **RTL freeze** is at commit 87e7d2e. A later RTL change needs a reason from
   a report, a review or a failing test, written in its commit message.
-- **Revision B** (the I/O ECO that moves the drive pins to the north edge and
-  tightens the pixel budgets to 3.27 ns) is scripted in `eco/` with its own
-  configuration `signoff/lgc_revb.toml`; see [revb-eco](runs/revb-eco.rst).
+- **Revision B is signed off**: the I/O ECO in `eco/` moves the 99 drive pins
+  to the east half of the north edge and meets the 3.27 ns pixel budgets,
+  adding 94 cells and resizing or moving at most 169 more of 41,172 (0.64%,
+  against 4%). SIGNOFF PASS with 30 checks
+  passed, the frozen check included, and the own checks passed, on commit
+  4e47ed7 ([revb-eco](runs/revb-eco.rst)). Its pin order is
+  `eco/pins_revb.txt`; revision A's is `flow/lgc/pins_reva.txt`.
 
 ## Targets and results
 
-| target | specification | measured (revision A) |
-|---|---|---|
-| pixel clock, setup at slow / typ / fast | 137.5 MHz (7.272 ns), 5% OCV, 220 ps | +0.376 / +1.108 / +1.335 ns |
-| hold at slow / fast | >= 0, 50 ps uncertainty | +0.387 / +0.109 ns |
-| scan shift (25 MHz) setup / hold | >= 0 | +5.453 / +0.109 ns |
-| pixel input and drive output budget | 2.55 ns outside | met in every mode and corner |
-| APB budget | 9 ns each way | met |
-| throughput | 275 Mpixel/s | 275.03 Mpixel/s (bench `+test=workload`) |
-| latency | at most 11 cycles | 11 cycles |
-| cells | about 32,000 | 34,094 after synthesis at `SEGMENTS` 8 ([synth-segments](runs/synth-segments.rst)) |
-| starting utilization | 56% | 56.00% (floorplan check); 58.6% after tree and repair |
-| outline | 3:2 | core 1,889.28 x 1,247.40 um, die 1,909.44 x 1,270.08 um |
-| pixel-clock skew, every corner | <= 0.6 ns | 0.308 / 0.276 / 0.249 ns at slow / typ / fast (own script) |
-| clock-pin slew at typical | <= 150 ps | 79 ps |
-| static IR drop | <= 3% per rail | 0.06% (0.74 mV) at 44.4 mW |
-| layers | signals Metal1 to Metal5, grid to TopMetal1 | as specified; nothing on TopMetal2 (own script) |
-| DRC, LVS | clean, no waiver | 0 markers, clean |
-| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 28 of 30 and 17 of 20 |
+| target | specification | revision A | revision B |
+|---|---|---|---|
+| pixel clock, setup at slow / typ / fast | 137.5 MHz (7.272 ns), 5% OCV, 220 ps | +0.376 / +1.108 / +1.335 ns | +0.358 / +1.108 / +1.335 ns |
+| hold at slow / fast | >= 0, 50 ps uncertainty | +0.387 / +0.109 ns | +0.387 / +0.109 ns |
+| scan shift (25 MHz) setup / hold | >= 0 | +5.453 / +0.109 ns | +5.453 / +0.109 ns |
+| pixel input and drive output budget | 2.55 ns outside (A), 3.27 ns (B) | met in every mode and corner | 3.27 ns outside, met |
+| APB budget | 9 ns each way | met | met |
+| throughput | 275 Mpixel/s | 275.03 Mpixel/s (bench `+test=workload`) | same RTL |
+| latency | at most 11 cycles | 11 cycles | 11 cycles |
+| cells | about 32,000 | 34,094 after synthesis at `SEGMENTS` 8 ([synth-segments](runs/synth-segments.rst)) | +94 added, 86 resized |
+| starting utilization | 56% | 56.00% (floorplan check); 58.6% after tree and repair | 58.7% |
+| outline | 3:2 | core 1,889.28 x 1,247.40 um, die 1,909.44 x 1,270.08 um | unchanged (frozen) |
+| pixel-clock skew, every corner | <= 0.6 ns | 0.308 / 0.276 / 0.249 ns at slow / typ / fast (own script) | tree unchanged, 0.308 ns at slow |
+| clock-pin slew at typical | <= 150 ps | 79 ps | 79 ps |
+| static IR drop | <= 3% per rail | 0.06% (0.74 mV) at 44.4 mW | 0.06% at 44.6 mW |
+| layers | signals Metal1 to Metal5, grid to TopMetal1 | as specified; nothing on TopMetal2 (own script) | as revision A |
+| DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 28 of 30 and 17 of 20 | same RTL |
 
 ## Known weaknesses
 
