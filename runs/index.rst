@@ -81,3 +81,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 585,070
      - `revb-eco <revb-eco.rst>`_
+   * - signoff-final
+     - both revisions, SIGNOFF PASS, own checks passed
+     - +0.376 (A), +0.358 (B)
+     - 0
+     - +0.109 (fast)
+     - 2 (A)
+     - 0
+     - 584,006 (A)
+     - `signoff-final <signoff-final.rst>`_

@@ -15,6 +15,9 @@ with ten SRAMs, at 137.5 MHz.
 - **Revision A is signed off**: SIGNOFF PASS with 29 checks passed, and the
   project's own checks passed, in run [signoff-a3](runs/signoff-a3.rst) on
   commit e05904e. The figures below come from that run.
+- A clean `make signoff` on commit 10ba29b rebuilt both revisions and gave
+  SIGNOFF PASS on each, with the own checks passed and every figure within 2%
+  of `runs/signoff.csv` ([signoff-final](runs/signoff-final.rst), 40 minutes).
 - **RTL freeze** is at commit 87e7d2e. A later RTL change needs a reason from
   a report, a review or a failing test, written in its commit message.
 - **Revision B is signed off**: the I/O ECO in `eco/` moves the 99 drive pins
