@@ -58,3 +58,10 @@ min = 275.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Outline at RTL freeze: 3:2 at 56% starting utilization. The scan-inserted cells
+# (about 521,900 um2) and the ten SRAMs (797,822 um2) over 0.56 give a core of about
+# 2,356,700 um2; the 10 um ring to the die gives 2,425,100 um2. The ceiling leaves 0.6%.
+[[goal]]
+figure = "die_area_um2"
+max = 2440000
