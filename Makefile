@@ -21,8 +21,8 @@ include tools/pnr.mk
 include tools/equiv.mk
 -include tools/bench.mk
 include tools/flow_checks.mk
-include tools/views.mk
 include tools/eco.mk
+include tools/views.mk
 
 # TESTS
 # The test command that CI runs: the bench, the flow through placement, the floorplan check,

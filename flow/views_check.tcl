@@ -43,6 +43,53 @@ check lef_supplies [expr {[lsort -unique $supply_layers] eq {TopMetal1} && "VDD"
 check lef_obstructions [expr {[lsort -unique $obstruction_layers] eq {Metal1 Metal2 Metal3 Metal4 Metal5}}] \
   "obstructions on [lsort -unique $obstruction_layers]"
 
+# PIN ORDER
+# Every port of the revision's pin order must stand on its edge, in the file's order along
+# that edge: west and east edges south to north, north and south edges west to east.
+set width [$block getWidth]
+set height [$block getHeight]
+set order_file [open $::env(VIEW_PIN_ORDER)]
+set listed 0
+set misplaced {}
+array set along {}
+while {[gets $order_file line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lassign $line side span port
+  incr listed
+  set mterm [$block findMTerm $port]
+  if {$mterm eq "NULL"} {
+    lappend misplaced "$port (no pin)"
+    continue
+  }
+  set box [[lindex [$mterm getMPins] 0] getBBox]
+  set edge [dict create west [expr {[$box xMin] == 0}] east [expr {[$box xMax] == $width}] \
+    south [expr {[$box yMin] == 0}] north [expr {[$box yMax] == $height}]]
+  if {![dict get $edge $side]} {
+    lappend misplaced "$port (not on the $side edge)"
+    continue
+  }
+  if {$side in {west east}} {
+    lappend along($side) [list $port [expr {[$box yMin] + [$box yMax]}]]
+  } else {
+    lappend along($side) [list $port [expr {[$box xMin] + [$box xMax]}]]
+  }
+}
+close $order_file
+foreach side [array names along] {
+  set previous ""
+  foreach entry $along($side) {
+    lassign $entry port position
+    if {$previous ne "" && $position <= [lindex $previous 1]} {
+      lappend misplaced "$port (after [lindex $previous 0] on the $side edge)"
+    }
+    set previous $entry
+  }
+}
+check pin_order [expr {$listed > 0 && [llength $misplaced] == 0}] \
+  "$listed ports of [file tail $::env(VIEW_PIN_ORDER)] checked, [llength $misplaced] out of place [lrange $misplaced 0 4]"
+
 # TIMING MODELS
 # Each model must hold exactly the signal pins of the abstract, bit by bit.
 set signal_pins [lsort [lsearch -all -inline -not -regexp $pins {^(VDD|VSS)$}]]
