@@ -34,7 +34,7 @@ function:
 
 flow: place
 
-check: check-floorplan check-stage
+check: check-floorplan check-stage check-power-file
 
 equiv-placed: $(RESULTS_DIR)/3_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/3_place.v EQUIV_DIR=$(BUILD_DIR)/equiv_placed
