@@ -6,9 +6,9 @@ REVB_RESULTS := $(abspath $(REVB_DIR))
 REVB_ENV = RESULTS_DIR=$(REVB_RESULTS) REPORTS_DIR=$(REVB_RESULTS)/reports LOG_DIR=$(REVB_RESULTS)/logs \
            LOAD_STAGE=0_reva SDC_FILE=$(REVB_SDC_FILE)
 
-.PHONY: revb revb-gds equiv-revb
+.PHONY: revb revb-gds equiv-revb layout-image-revb
 
-revb: $(REVB_DIR)/final.odb $(REVB_DIR)/final.gds
+revb: $(REVB_DIR)/final.odb $(REVB_DIR)/final.gds $(REVB_DIR)/reports/final.png
 revb-gds: $(REVB_DIR)/final.gds
 
 $(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v &: $(REVB_START) eco/revb.tcl eco/config.mk $(REVB_PIN_ORDER) \
@@ -24,3 +24,14 @@ $(REVB_DIR)/final.gds: $(REVB_DIR)/final.def scripts/stream_gds.py
 
 equiv-revb: $(REVB_DIR)/final.v
 	$(MAKE) equiv EQUIV_NETLIST=$(REVB_DIR)/final.v EQUIV_DIR=$(REVB_DIR)/equiv
+
+# PICTURE
+# doc/layout_revb.png is the same picture, kept with the integration notes.
+$(REVB_DIR)/reports/final.png: $(REVB_DIR)/final.def scripts/layout_image.py
+	$(LAYOUT_IMAGE) --def $< --output $@ > $(REVB_RESULTS)/logs/final_image.log 2>&1
+
+layout-image: layout-image-revb
+layout-image-revb: doc/layout_revb.png
+
+doc/layout_revb.png: $(REVB_DIR)/final.def scripts/layout_image.py
+	$(LAYOUT_IMAGE) --def $< --output $@
