@@ -90,3 +90,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 584,006 (A)
      - `signoff-final <signoff-final.rst>`_
+   * - revb-pin-order
+     - revision B ECO in bus order, GDS, SIGNOFF PASS
+     - +0.358 (func, slow)
+     - 0
+     - +0.109 (fast)
+     - incremental
+     - 0
+     - 585,024
+     - `revb-pin-order <revb-pin-order.rst>`_

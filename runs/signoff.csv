@@ -16,7 +16,7 @@ lgc,timed_endpoints,16150
 lgc,wire_length_um,2.49212e+06
 lgc_revb,bench_latency_cycles,11
 lgc_revb,bench_mpixel_per_s,275.03
-lgc_revb,cell_area_um2,585070
+lgc_revb,cell_area_um2,585024
 lgc_revb,core_area_um2,2.35669e+06
 lgc_revb,die_area_um2,2.42514e+06
 lgc_revb,excepted_endpoints,1406
@@ -24,8 +24,8 @@ lgc_revb,exceptions,17
 lgc_revb,hold_slack_ns,0.109036
 lgc_revb,max_delays_ns,27.272
 lgc_revb,period_ns,7.272
-lgc_revb,power_mw,44.5504
-lgc_revb,setup_slack_ns,0.358271
+lgc_revb,power_mw,44.5532
+lgc_revb,setup_slack_ns,0.357788
 lgc_revb,synth_cells,34094
 lgc_revb,timed_endpoints,16150
-lgc_revb,wire_length_um,2.53879e+06
+lgc_revb,wire_length_um,2.53875e+06
