@@ -8,34 +8,51 @@ the block's structure is in the plan.
 Views
 -----
 
-``make views`` writes the hand-off views of revision A under
-``build/lgc/views/``:
+``make views`` writes the hand-off views of both revisions, revision A under
+``build/lgc/views/`` and revision B under ``build/lgc_revb/views/``. Both sets
+hold the same files:
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - revision B differs in
    * - layout
      - ``lgc.gds``
+     - drive pins and their buffers
    * - abstract
      - ``lgc.lef``
+     - drive pins on the north edge
    * - timing
      - ``lgc_slow.lib``, ``lgc_typ.lib``, ``lgc_fast.lib``
+     - port budgets of 3.27 ns
    * - netlist
      - ``lgc.v``
+     - drive chain buffers
    * - parasitics
      - ``lgc_slow.spef``, ``lgc_typ.spef``, ``lgc_fast.spef``
+     - drive nets
    * - constraints
      - ``lgc.sdc``
+     - port budgets of 3.27 ns
 
 Each timing view is written in a session with only its own corner loaded,
 from constraints without a driving cell on the ports, so that the fast view
-carries fast clock-to-output delays. The timing model drops the block's
-exceptions that end on inner pins (the crossing and reset bounds), so the
-views time those arcs more tightly than the block's own sign-off does. The
-slow and fast SPEF are the typical extraction with capacitance scaled by 1.12
-and 0.88, as the block's sign-off does.
+carries fast clock-to-output delays. Revision B's constraints source revision
+A's and replace the pixel budgets, so its views are made from one flattened
+file. The timing model drops the block's exceptions that end on inner pins
+(the crossing and reset bounds), so the views time those arcs more tightly
+than the block's own sign-off does. The slow and fast SPEF are the typical
+extraction with capacitance scaled by 1.12 and 0.88, as the block's sign-off
+does.
+
+Every view is read back by OpenROAD (``build/lgc/reports/views_check.rpt``
+and ``build/lgc_revb/reports/views_check.rpt``). The read-back finds the
+abstract's supply pins on TopMetal1 only, the same signal pins in the abstract
+and in each Liberty model, annotated parasitics on every loaded driver, both
+clocks in the SDC, and every port of the revision's pin order on its edge in
+that order.
 
 Pins
 ----
@@ -44,24 +61,68 @@ The pin order of revision A is ``flow/lgc/pins_reva.txt``: pixel inputs on
 the west edge, lane 0 in the north half and lane 1 in the south half, with
 valid and syncs in the middle; drive outputs on the upper half of the east
 edge; APB in the south-east; clocks, resets and scan in the gap column on the
-south edge. Signal pins are on Metal2 (south) and Metal3 (west, east).
+south edge. Signal pins are on Metal2 (south, north) and Metal3 (west, east).
 
 Revision B moves the drive bus, its valid and syncs to the east half of the
-north edge, in the order of ``eco/pins_revb.txt`` (west to east, on Metal2, at
-a pitch of 4.05 um above the east corridor). All other pins stay where
-revision A puts them. ``make revb`` writes revision B under
+north edge, on Metal2 at a pitch of 2.91 um from x = 1,601.0 to 1,889.4 um.
+Their order, in ``eco/pins_revb.txt``, is revision A's east-edge order from
+south to north laid out from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position, west to east
+     - ports
+   * - 1 to 48
+     - ``drv_data[48]`` to ``drv_data[95]`` (lane 1, LSB first)
+   * - 49 to 51
+     - ``drv_valid``, ``drv_line_start``, ``drv_frame_start``
+   * - 52 to 99
+     - ``drv_data[47]`` down to ``drv_data[0]`` (lane 0, MSB first)
+
+A bus that leaves revision A's east edge and turns north keeps this order
+without crossings. The order is part of the interface: it does not depend on
+any placement, and the ECO meets it on every rebuild of revision A. All other
+pins stay where revision A puts them. ``make revb`` writes revision B under
 ``build/lgc_revb/``.
+
+.. figure:: layout_revb.png
+
+   Revision B, routed: drive pins (orange) on the north edge above the east
+   corridor. Drawn by ``scripts/layout_image.py`` from the DEF of run
+   release-1.0.
 
 Clocks and budgets
 ------------------
 
 ``pix_clk`` and ``apb_clk`` are asynchronous. Port budgets count from the
-mean clock arrival at the block's registers. The top level must give the
-pixel inputs and drive outputs at least 7.272 - 2.55 ns of its own path in
-revision A (3.27 ns in revision B), and the APB ports 9 ns each way.
-``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` follow ``apb_psel`` and
-``apb_penable`` through a few gates inside the block, so the APB master and
-its interconnect must leave that path its share of the 20 ns cycle.
+mean clock arrival at the block's registers. The top level's own path to a
+pixel input or from a drive output may take at most 2.55 ns in revision A and
+3.27 ns in revision B, and the block uses the rest of the 7.272 ns cycle. The
+top level's path to or from an APB port may take at most 9 ns of the 20 ns
+cycle. ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` follow ``apb_psel``
+and ``apb_penable`` through a few gates inside the block, so the APB master
+and its interconnect must leave that path its share of the 20 ns cycle.
+
+The pixel data and syncs go straight to registers, but ``pix_valid`` also
+decides inside the cycle whether a table access may use the SRAMs and enables
+the rank 0 clock gates. Its path to the table controller's state register has
+the least margin of any port. In revision B's sign-off (run release-1.0) it
+has +0.358 ns at the slow corner with 3.27 ns outside:
+
+.. code-block:: text
+
+    pix_valid (in)                      3.270 ns after the mean clock arrival
+    input8900/X      sg13g2_buf_4       0.459   fanout 6, 522 fF
+    _34323_/Y        sg13g2_inv_4       0.689   173 fF
+    _34325_/Y        sg13g2_o21ai_1     0.346
+    rebuffer3212/X   sg13g2_buf_2       0.538   fanout 6, 180 fF
+    four gates to table_control.state[1]/D  0.776
+    slack at the slow corner            +0.358 ns
+
+The path is the same in revision A, where the 2.55 ns budget leaves it
++1.078 ns. The flow's own timing of revision B read +0.24 ns on it (run
+revb-eco); the sign-off figure above is the one to plan with.
 
 Resets
 ------
@@ -80,6 +141,12 @@ TopMetal2, which belongs to the top level. The top level should drop
 TopMetal2 straps onto them at a pitch of 100 um or less per rail; the block's
 IR drop is judged with feed points where its TopMetal1 straps cross such
 lines (``VDD`` lines at y = 60 + 100k um, ``VSS`` at y = 110 + 100k um).
+These 900 feed points are generated by ``scripts/power_sources.py`` from the
+strap settings of the flow and the assumed TopMetal2 pitch (``make
+power-sources``) into ``signoff/lgc.power.toml``, which both revisions'
+sign-off configurations include. Sign-off's own checks regenerate the file,
+compare it with the committed one and find every point on a strap of its net
+in the routed layout.
 
 The static IR-drop limit of 3% per rail applies to the block's own grid from
 those feed points. The top level's drop to the feed points adds to it, so the

@@ -299,11 +299,20 @@ Budgets
      - 5.3 ns access, about 1 ns of slack with the SRAM clock on time
    * - C6 search to interpolation address
      - about 4.3 ns, including up to 800 um of wire
-   * - pixel input, drive output
+   * - pixel data and syncs, drive output
      - register at the port, no logic; 2.55 ns outside in revision A,
        3.27 ns in revision B
+   * - ``pix_valid``
+     - about 2.8 ns of logic to the table controller's state register and
+       the rank 0 clock gates; 2.55 or 3.27 ns outside as above
    * - APB
      - 9 ns outside, each way, at 20 ns
+
+``pix_valid`` is not registered at the port, because it decides in its own
+cycle whether a table access may use an SRAM and which rank 0 registers open.
+It passes an input buffer with a fanout of six, a repair buffer and six
+gates, and at 3.27 ns outside it is the pixel port with the least margin (the
+integration notes give the path).
 
 Setup uncertainty is 220 ps and hold 50 ps, with 5% derate on cells and nets.
 Hold is closed at both corners.
@@ -311,9 +320,11 @@ Hold is closed at both corners.
 Revision B
 ----------
 
-The drive bus, its valid and syncs move to the east half of the north edge, in
-the order of the revision B pin list, and both pixel budgets tighten to
-3.27 ns. The clock tree, macros, outline and other pins are frozen. The ECO is
+The drive bus, its valid and syncs move to the east half of the north edge,
+and both pixel budgets tighten to 3.27 ns. Their order is revision A's
+east-edge order, south to north, laid out west to east, so that the top
+level's bus turns the corner without crossings; it is fixed in the pin list
+and does not follow the placement of the drive registers. The clock tree, macros, outline and other pins are frozen. The ECO is
 a script on revision A's routed database that moves the 99 pins, reroutes and
 rebuffers their nets, and adds, resizes or moves at most 4% of the
 standard-cell instances. Revision A already places the drive registers under
