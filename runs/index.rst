@@ -90,3 +90,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 584,006 (A)
      - `signoff-final <signoff-final.rst>`_
+   * - synth-parts
+     - synthesis by module, SEGMENTS 8
+     - -0.64 (report, cross-correction alone), met (layout estimate)
+     -
+     -
+     -
+     -
+     - 463,222 by module, 469,255 flat
+     - `synth-parts <synth-parts.rst>`_
