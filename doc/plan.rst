@@ -182,15 +182,78 @@ every SRAM during shift.
 Floorplan
 ---------
 
-The outline is 3:2 and sized for 56% starting utilization, counted as the
+The block was planned at about 32,000 cells, from an estimate by part at 12
+segments. Synthesis at ``SEGMENTS`` 8, the smallest allowed value, gives
+34,094 cells (3,630 registers, 469,255 um2 without the SRAMs), about 6% over
+the estimate. Synthesizing each module alone (run synth-parts) splits the
+count into the parts of the estimate. The modules add up to 33,948 cells, and
+the flat build has 146 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - estimate (12 segments)
+     - after synthesis (8 segments)
+     - difference
+   * - 18 cross-correction multipliers and sums
+     - 13,000
+     - 16,110
+     - +3,110
+   * - 6 interpolation multiply-adds
+     - 6,500
+     - 10,260
+     - +3,760
+   * - breakpoints, 6 comparator sets and encoders
+     - 3,400
+     - 1,644
+     - -1,756
+   * - pipeline and delay registers
+     - 2,800
+     - 3,007
+     - +207
+   * - gray index, table controller, APB slave, crossing
+     - 2,500
+     - 1,377
+     - -1,123
+   * - SRAM address and table read selects in the lanes
+     - not listed
+     - 632
+     - +632
+   * - buffers and clock gates
+     - 3,500
+     - 918
+     - -2,582
+   * - flat build over the sum of modules
+     -
+     - 146
+     - +146
+   * - total
+     - 31,700 (about 32,000)
+     - 34,094
+     - +2,394
+
+The arithmetic is what the estimate missed. Both multiplier parts take about
+6.2 cells per partial-product bit with their adders, where the estimate
+allowed 5.0 and 4.0. Fewer segments, a smaller control and the high-fanout
+buffers, which synthesis leaves to the layout, recover most of the excess.
+
+The outline is sized for 56% starting utilization, counted as the
 standard-cell area of the scan-inserted netlist before the clock tree and
-repair, plus the macros, over the core area. With a cell area ``A`` (um2)
-the core is::
+repair, plus the macros (797,822 um2), over the core area. Each of the 3,630
+scan flops is 14.5 um2 larger than the flop it replaces, and the floorplan
+measures 522,014 um2 of cells. The die is 3:2, and the core sits 10.08 um
+inside it at the west and east edges and 11.34 um at the south and north
+edges, so the core is 13.86 um wider than 1.5 times its height::
 
-    core area = (A + 797,822) / 0.56
-    height    = sqrt(core area / 1.5),  width = 1.5 * height
+    core area = (522,014 + 797,822) / 0.56 = 2,356,850 um2
+    height    = (-13.86 + sqrt(13.86^2 + 6 * core area)) / 3 = 1,248.9 um
+    width     = core area / height
 
-At about 554,000 um2 of cells this gives about 1,903 x 1,269 um.
+The height is rounded to 330 rows of 3.78 um and the width to the 0.48 um
+site, which gives a core of 1,889.28 x 1,247.40 um (56.00%) and a die of
+1,909.44 x 1,270.08 um. The die is 2,425,142 um2, within the outline goal of
+at most 2,440,000 um2.
 
 Lane 0 takes the north half and lane 1 the south half, mirrored about the
 horizontal center line. Data flows west to east. Every macro has its pins on
