@@ -51,9 +51,12 @@ with ten SRAMs, at 137.5 MHz.
 
 ## Known weaknesses
 
-- The block has 34,094 cells after synthesis against the estimate of about
-  32,000, at the smallest allowed `SEGMENTS` (8); the multipliers and sums of
-  the two lanes are most of it.
+- The block has 34,094 cells after synthesis at the smallest allowed
+  `SEGMENTS` (8), about 6% over the estimate of about 32,000. The
+  cross-correction multipliers and the interpolation multiply-adds take 6,870
+  cells more than estimated, and fewer segments, a smaller control and the
+  buffers left to the layout win back about 5,500 of them
+  ([synth-parts](runs/synth-parts.rst)).
 - Five mutants survive the bench, all in the APB slave. Two (the decode flops
   loaded or cleared while an access waits) show only with an APB master that
   breaks APB4, which the interface excludes; two (`finish_data` loading one
