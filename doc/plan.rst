@@ -278,7 +278,10 @@ channel of logic.
     +---------------------+--+-------------------+-------------+
     west: pixel pins       south: clocks, resets, scan in the gap G; APB south-east
 
-Heights, north to south, at a core height of 1,269 um:
+Heights, north to south, as first planned at a core height of 1,269 um. At
+the built height of 1,247.4 um the floorplan script gives the coefficient
+channels and the center band 257.4 um and the interpolation channels
+164.9 um.
 
 .. list-table::
    :header-rows: 1
@@ -317,15 +320,15 @@ Heights, north to south, at a core height of 1,269 um:
      - 546.4
 
 Widths, west to east: coefficient column 784.5, gap column 200,
-interpolation column 596.5, and the east corridor takes the rest (about 300
-um at a core width of 1,883 um), free of macros over the full height.
+interpolation column 596.5, and the east corridor takes the rest (308.3 um
+at the built core width of 1,889.28 um), free of macros over the full height.
 
 The gap column was first planned at about 80 um. There it carried about 300
 vertical nets (the table read and write buses and lane nets crossing the
 coefficient rows) against about 200 usable tracks, and global routing
 overflowed by about 10,000 tracks. At 200 um the overflow fell below 200. The
 east corridor still holds the drive register bank, and revision B's 99 pins
-fit in about 280 um of the north edge above it (a pitch of 2.8 um).
+fit in 288 um of the north edge above it (a pitch of 2.91 um).
 
 The channels under the coefficient fields hold the coefficient registers and
 multipliers, about 55% full with scan flops, and are held near 60% placement
