@@ -45,14 +45,36 @@ early: $(RESULTS_DIR)/3_place.def
 include scripts/checks.mk
 
 # SIGN-OFF
-# Rebuilds the layout to GDS, runs the sign-off command and then the project's own checks.
-# Both always run, so one report shows every miss.
-# Revision B is the ECO on revision A's routed database and is signed off after it.
-signoff: gds revb
+# Rebuilds the layout to GDS and the views, runs the sign-off command on both revisions side
+# by side and then the project's own checks. Everything runs even after a miss, so one report
+# shows them all. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
+signoff: gds revb views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff.log 2>&1 & reva=$$!; \
+	signoff run signoff/lgc_revb.toml $(SIGNOFF_FLAGS) > $(REVB_DIR)/signoff.log 2>&1 & revb=$$!; \
+	wait $$reva || status=1; \
+	wait $$revb || status=1; \
+	cat $(BUILD_DIR)/signoff.log $(REVB_DIR)/signoff.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/lgc_revb.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_BUILD=$(REVB_DIR) CHECK_DIR=$(REVB_DIR)/checks \
 	  SCAN_SHIFT_CHAINS=$(RESULTS_DIR)/reports/scan_chains.rpt || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
+
+# WORST PATHS
+# Five worst setup paths in each mode at the slow corner and five worst hold paths at the
+# fast corner, read from the sign-off timing reports, for the run records.
+.PHONY: worst-paths
+worst-paths:
+	set -e; for name in lgc lgc_revb; do \
+	  timing=build/signoff/$$name/timing; report=build/$$name/reports/worst_paths.txt; \
+	  echo "$$name setup, func, slow" > $$report; \
+	  $(PYTHON_EXE) scripts/worst_paths.py $$timing/func/slow_*/setup.rpt >> $$report; \
+	  echo "$$name setup, shift, slow" >> $$report; \
+	  $(PYTHON_EXE) scripts/worst_paths.py $$timing/shift/slow_*/setup.rpt >> $$report; \
+	  echo "$$name hold, func and shift, fast" >> $$report; \
+	  $(PYTHON_EXE) scripts/worst_paths.py $$timing/func/fast_*/hold.rpt $$timing/shift/fast_*/hold.rpt >> $$report; \
+	  cat $$report; \
+	done
