@@ -455,6 +455,166 @@ module lgc_tb;
       fail("PREADY unknown");
   end
 
+  // WAIT STATES
+  // A pixel-domain access with both clocks running, both resets released, the link up and
+  // nothing else in flight takes 5 + floor((N-1) Tpix / Tapb) to 4 + ceil((N+B) Tpix / Tapb)
+  // wait states. B counts the pix_clk edges at which a valid pair held the SRAM's address
+  // rank over the whole transfer, which overstates the edges that the access waited for.
+  localparam int SERVE_REGISTER = 5;       // pix_clk edges from the first sample to the acknowledge
+  localparam int SERVE_TABLE_WRITE = 6;
+  localparam int SERVE_TABLE_READ = 9;
+
+  int unsigned disturbances = 0;
+  bit link_known_up = 1'b0;
+  bit staged_known = 1'b0;
+  logic [2:0] staged_target;
+  logic [7:0] staged_entry;
+  int unsigned coef_busy_edges = 0;
+  int unsigned interp_busy_edges = 0;
+  logic [4:0] valid_history = '0;
+  int wait_low_seen [10];
+  int wait_high_seen [10];
+  int wait_count [10];
+  int busy_slot_accesses = 0;
+
+  always @(negedge pix_rst_n or negedge apb_rst_n) begin
+    disturbances++;
+    link_known_up = 1'b0;
+    staged_known = 1'b0;
+  end
+
+  always @(negedge pix_clock_running) begin
+    disturbances++;
+    link_known_up = 1'b0;
+  end
+
+  // Coefficient banks are busy at an edge that loads a valid pair into R0, interpolation
+  // tables at one that loads it into R5.
+  always @(posedge pix_clk) begin
+    if (pix_valid === 1'b1)
+      coef_busy_edges++;
+    if (valid_history[4])
+      interp_busy_edges++;
+    valid_history = {valid_history[3:0], pix_valid === 1'b1};
+  end
+
+  function automatic bit is_table_write(logic [15:0] address, bit write);
+    return write && address[15] && address[13:11] <= 3'd4;
+  endfunction
+
+  function automatic int serve_edges(logic [15:0] address, bit write, logic [3:0] strobe);
+    int color;
+    int index;
+    color = address[7:6];
+    index = address[5:2];
+    if (write && strobe != 4'hF)
+      return 0;
+    if (address[15:2] == ADDR_TEMP_BIN[15:2])
+      return SERVE_REGISTER;
+    if (address[15:8] == 8'h01 && color < 3 && index >= 1 && index < SEGMENTS)
+      return SERVE_REGISTER;
+    if (address[15] && address[13:11] <= 3'd4) begin
+      if (!write)
+        return SERVE_TABLE_READ;
+      if (address[2] && staged_known && staged_target == address[13:11] && staged_entry == address[10:3])
+        return SERVE_TABLE_WRITE;
+    end
+    return 0;
+  endfunction
+
+  function automatic int unsigned busy_edges(logic [15:0] address);
+    return (address[13:11] < 3'd2) ? coef_busy_edges : interp_busy_edges;
+  endfunction
+
+  bit watching = 1'b0;
+  bit watch_write;
+  logic [15:0] watch_address;
+  int watch_serve;
+  bit watch_settled;
+  bit watch_link;
+  int unsigned watch_disturbances;
+  int unsigned watch_busy_start;
+  int watch_waits;
+
+  function automatic void finish_watch(bit error, logic [31:0] rdata);
+    bit undisturbed;
+    int busy;
+    int low;
+    int high;
+    string message;
+    undisturbed = watch_settled && watch_disturbances == disturbances && pix_rst_n && apb_rst_n;
+
+    // staged half
+    if (is_table_write(watch_address, watch_write)) begin
+      staged_known = undisturbed && !error && !watch_address[2];
+      staged_target = watch_address[13:11];
+      staged_entry = watch_address[10:3];
+    end
+
+    // link state
+    if (undisturbed && pix_clock_running && !watch_write && watch_address[15:2] == ADDR_STATUS[15:2] && !error)
+      link_known_up = rdata[1:0] == 2'b00;
+    if (watch_serve > 0 && error && watch_waits > 0)
+      link_known_up = 1'b0;
+
+    if (watch_serve == 0 || !watch_link || !undisturbed)
+      return;
+    busy = (watch_serve == SERVE_REGISTER) ? 0 : int'(busy_edges(watch_address) - watch_busy_start);
+    low = 5 + $rtoi($floor(real'(watch_serve - 1) * pix_period / APB_PERIOD));
+    high = 4 + $rtoi($ceil(real'(watch_serve + busy) * pix_period / APB_PERIOD));
+    bench_log::checks++;
+    if (busy == 0) begin
+      if (wait_count[watch_serve] == 0 || watch_waits < wait_low_seen[watch_serve])
+        wait_low_seen[watch_serve] = watch_waits;
+      if (wait_count[watch_serve] == 0 || watch_waits > wait_high_seen[watch_serve])
+        wait_high_seen[watch_serve] = watch_waits;
+      wait_count[watch_serve]++;
+    end else begin
+      busy_slot_accesses++;
+    end
+    assert (watch_waits >= low && watch_waits <= high) else begin
+      message = $sformatf("%s of %h: %0d wait states, bound %0d to %0d (%0d busy SRAM edges)",
+                          watch_write ? "write" : "read", watch_address, watch_waits, low, high, busy);
+      fail(message);
+      $error("wait states out of bounds: %s", message);
+    end
+  endfunction
+
+  always @(negedge apb_clk) begin
+    if (apb_psel !== 1'b1) begin
+      watching = 1'b0;
+    end else if (apb_penable !== 1'b1) begin
+      watching = 1'b1;
+      watch_write = apb_pwrite;
+      watch_address = apb_paddr;
+      watch_serve = serve_edges(apb_paddr, apb_pwrite, apb_pstrb);
+      watch_settled = pix_rst_n && apb_rst_n && pix_clock_running;
+      watch_link = link_known_up;
+      watch_disturbances = disturbances;
+      watch_busy_start = busy_edges(apb_paddr);
+      watch_waits = 0;
+    end else if (watching) begin
+      if (apb_pready === 1'b1) begin
+        watching = 1'b0;
+        finish_watch(apb_pslverr === 1'b1, apb_prdata);
+      end else begin
+        watch_waits++;
+      end
+    end
+  end
+
+  function automatic void report_wait_states();
+    string kinds [3];
+    int serves [3];
+    kinds = '{"BP and TEMP_BIN", "table half 1 writes", "table reads"};
+    serves = '{SERVE_REGISTER, SERVE_TABLE_WRITE, SERVE_TABLE_READ};
+    foreach (serves[k])
+      if (wait_count[serves[k]] > 0)
+        $display("wait states of %s in a free slot: %0d to %0d over %0d accesses", kinds[k],
+                 wait_low_seen[serves[k]], wait_high_seen[serves[k]], wait_count[serves[k]]);
+    $display("table accesses checked with busy SRAM edges: %0d", busy_slot_accesses);
+  endfunction
+
   // APB MASTER
   typedef struct {
     logic [31:0] rdata;
@@ -1838,6 +1998,7 @@ module lgc_tb;
       default: fail($sformatf("no run named %s", test_name));
     endcase
     idle_apb(4);
+    report_wait_states();
     $display("%s: %0d pairs checked, %0d checks, %0d errors, %0.1f us simulated", test_name, pairs_checked,
              bench_log::checks, bench_log::errors, $realtime / 1000.0);
     if (bench_log::errors == 0 && bench_log::checks > 0) begin
