@@ -280,7 +280,7 @@ from the setup phase until ``PREADY``.
   high in the first access-phase cycle.
 * A half 0 table write completes with no wait state.
 * Other pixel-domain accesses (table half 1 and reads, ``BP``, ``TEMP_BIN``)
-  cross to ``pix_clk`` and back, and take wait states.
+  cross to ``pix_clk`` and back, and take the wait states given below.
 * ``PRDATA`` and ``PSLVERR`` are 0 except in the cycle in which a transfer
   completes.
 * ``PREADY``, ``PRDATA`` and ``PSLVERR`` follow ``PSEL`` and ``PENABLE``
@@ -294,6 +294,55 @@ Timeout. If a pixel-domain access has not been acknowledged after 1,024 wait
 states, it completes with PSLVERR in the next cycle. A write that timed out
 may still land later. Until its acknowledge has returned, ``LINK_DOWN`` is set
 and pixel-domain accesses are refused at once.
+
+Wait states of pixel-domain accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bounds below hold with both clocks running, both resets released, the
+link up and no other access in flight. The request toggle is registered at
+the end of the first access-phase cycle. The pixel half samples it through
+three ``pix_clk`` flops (a two-flop synchronizer and one more) and toggles the
+acknowledge at the N-th ``pix_clk`` edge, counting the first of these as one.
+The APB half samples the acknowledge through three ``apb_clk`` flops and
+registers the finish, and ``PREADY`` is high in the next cycle.
+
+The phase between the clocks is unknown, so the time ``D`` from the request
+edge to the acknowledge lies in ``(N-1)*T_pix < D <= N*T_pix``. With ``W`` the
+number of wait states (access-phase cycles with ``PREADY`` low)::
+
+    W     = 4 + ceil(D / T_apb)
+    W_min = 5 + floor((N-1) * T_pix / T_apb)
+    W_max = 4 + ceil(N * T_pix / T_apb)
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - N
+     - W_min at 137.5 MHz, 50 MHz
+     - W_max at 137.5 MHz, 50 MHz
+   * - ``BP`` or ``TEMP_BIN``, read or write
+     - 5
+     - 6
+     - 6
+   * - table half 1 write
+     - 6
+     - 6
+     - 7
+   * - table read
+     - 9
+     - 7
+     - 8
+
+A table access also needs a free edge of its SRAM. Each ``pix_clk`` edge at
+which a valid pair is loaded into the SRAM's address rank while the access
+waits adds one ``T_pix`` to ``D``, so with ``B`` such edges the maximum is
+``4 + ceil((N+B) * T_pix / T_apb)``. In vertical blanking ``B`` is 0.
+
+The formula takes each synchronizer to resolve at the edge that samples the
+change. One that resolves late can add a wait state only where ``N*T_pix``
+lies within about a flop's setup and hold window below a multiple of
+``T_apb``, which is not the case at the nominal clocks.
 
 Crossing and resets
 -------------------
