@@ -308,6 +308,60 @@ Budgets
 Setup uncertainty is 220 ps and hold 50 ps, with 5% derate on cells and nets.
 Hold is closed at both corners.
 
+Table load time
+---------------
+
+A full load writes both coefficient banks and the three interpolation
+tables, 256 entries each in two halves, and the breakpoints. The lane bit is
+ignored on writes and one write reaches both lanes, so a load is 5 x 256 =
+1,280 entries, not twice that, and 3 x (``SEGMENTS``-1) breakpoints. We take
+each transfer at the maximum wait states of the interface specification,
+section "APB transfers", at the nominal clocks, with its setup cycle and no
+idle cycle between transfers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - count
+     - ``apb_clk`` cycles each
+     - cycles
+   * - table half 0 write
+     - 1,280
+     - 1 setup + 1 access
+     - 2,560
+   * - table half 1 write
+     - 1,280
+     - 1 setup + 8 access (7 wait states)
+     - 11,520
+   * - ``BP`` write, ``SEGMENTS`` 8
+     - 21
+     - 1 setup + 7 access (6 wait states)
+     - 168
+   * - full load
+     -
+     -
+     - 14,248 (284.96 us at 20 ns)
+
+At 16 segments the breakpoints take 360 cycles and the load 288.8 us.
+
+The blanking interval is not given for the panel. We assume it is all that
+275 Mpixel/s leaves over the active 1920 x 1080 area at 120 Hz, with no
+horizontal blanking::
+
+    frame time   = 1 / 120 Hz                    = 8,333.3 us
+    active time  = 1920 * 1080 / 275 Mpixel/s    = 7,540.4 us
+    blanking     = 8,333.3 - 7,540.4             =   793.0 us
+
+That is about 114 line times of 6.98 us. Any horizontal blanking at the top
+level comes out of this interval. A full load fits in one vertical blanking
+interval with 508 us to spare (a factor of 2.8), and the table writes find a
+free SRAM edge at once because no valid pair flows. A load that starts at the
+end of a frame's active area is complete before the next frame's first pair,
+so every pair of that frame sees the new tables and breakpoints, by the rule
+that a pair presented after a write's transfer has completed sees the new
+value.
+
 Revision B
 ----------
 
