@@ -49,11 +49,25 @@ seeds. All ten runs take about 3 s in Verilator and 14 s in the simulator.
      - random valid with line and frame starts; alignment of valid, flags and
        data, and held drive data while ``drv_valid`` is low
 
+Every run also counts the wait states of each ``BP``, ``TEMP_BIN``, table half
+1 and table read access that starts with both clocks running, both resets
+released and the link known up (from a ``STATUS`` read), and fails with an
+assertion error when the count is outside the bounds of the interface
+specification, section "APB transfers". For table accesses the bench adds
+one ``pix_clk`` period for each edge at which a valid pair held the SRAM's
+address rank during the transfer. In a free slot the runs measured 6 wait
+states for ``BP`` and ``TEMP_BIN``, 6 to 7 for half 1 writes and 7 to 8 for
+table reads, which are the bounds at the nominal clocks. The check was seen
+to fail in all ten runs with the upper bound lowered by one, and again with
+the lower bound raised by one.
+
 The simulator also runs ``reset_start`` from a random two-state start of the
 whole design. The checker was seen to fail with a rounding constant of 2047
 in place of 2048 in the model (30 errors in ``workload``). Coverage is 100%
-of lines and branches. Mutants: 28 of 30 over all modules and 17 of 20 in
-control logic are caught; the survivors are listed in the README.
+of lines and branches. Mutants, in the mutant run of commit 98c00d1: 29 of
+30 over all modules and 17 of 20 in control logic are caught. The mutant
+that sends the request one ``apb_clk`` cycle later now fails ``rewrite`` on
+the wait-state bound. The four survivors are listed in the README.
 
 Own checks
 ----------

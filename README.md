@@ -47,19 +47,20 @@ with ten SRAMs, at 137.5 MHz.
 | static IR drop | <= 3% per rail | 0.06% (0.74 mV) at 44.4 mW | 0.06% at 44.6 mW |
 | layers | signals Metal1 to Metal5, grid to TopMetal1 | as specified; nothing on TopMetal2 (own script) | as revision A |
 | DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
-| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 28 of 30 and 17 of 20 | same RTL |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30 and 17 of 20 (mutant run of commit 98c00d1) | same RTL |
 
 ## Known weaknesses
 
 - The block has 34,094 cells after synthesis against the estimate of about
   32,000, at the smallest allowed `SEGMENTS` (8); the multipliers and sums of
   the two lanes are most of it.
-- Five mutants survive the bench, all in the APB slave. Two (the decode flops
-  loaded or cleared while an access waits) show only with an APB master that
-  breaks APB4, which the interface excludes; two (`finish_data` loading one
-  edge early, `acknowledged` forced in `link_ready`) change nothing at the
-  ports by argument, not by proof; one (the request sent one `apb_clk` cycle
-  later) adds one wait state, which the interface does not bound.
+- Four mutants survive the bench in the mutant run of commit 98c00d1, all in
+  the APB slave. Two (the decode flops loaded or cleared while an access
+  waits) show only with an APB master that breaks APB4, which the interface
+  excludes; two (`finish_data` loading one edge early, `acknowledged` forced
+  in `link_ready`) change nothing at the ports by argument, not by proof. The
+  request sent one `apb_clk` cycle later is caught by the bench's wait-state
+  bound.
 - The pin order of revision B follows the drive registers of an earlier
   placement of revision A, so some of its nets cross; timing at 3.27 ns has
   room for that.
