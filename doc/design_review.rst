@@ -209,3 +209,17 @@ Changes after the review
        the crossing, so no port timing changes.
      - ``+test=tables`` (every SRAM of both lanes read back in single-cycle
        gaps), and the slack and congestion of signoff-a2
+   * - 18
+     - The wait states of a pixel-domain APB access are unbounded in the
+       interface specification. A slave that sends its request one
+       ``apb_clk`` cycle later adds a wait state to every ``BP``,
+       ``TEMP_BIN`` and table access and passes every bench run, and the
+       time of a table load cannot be derived.
+     - medium
+     - Minimum and maximum wait states per access as a formula in the two
+       clock periods (6, 6 to 7 and 7 to 8 at the nominal clocks). The plan
+       derives a full table load, 285 us against 793 us of blanking. RTL
+       unchanged.
+     - The bench's wait-state bound in every run, seen to fail on a bound
+       tightened by one; the mutant run of commit 98c00d1, in which
+       ``+test=rewrite`` catches the late request
