@@ -7,7 +7,7 @@ current step per subpixel, eleven register ranks later. Tables and breakpoints
 are loaded over an APB4 port on ``apb_clk``, which is asynchronous to
 ``pix_clk``. Everything a user or a testbench can observe at the ports and
 registers is specified here. ``SEGMENTS`` (segments per curve) is a package
-constant, ``lgc_pkg::SEGMENTS``, and is 12 unless stated otherwise.
+constant, ``lgc_pkg::SEGMENTS``, and is 8 in this release.
 
 Ports
 -----
