@@ -223,3 +223,89 @@ Changes after the review
      - The bench's wait-state bound in every run, seen to fail on a bound
        tightened by one; the mutant run of commit 98c00d1, in which
        ``+test=rewrite`` catches the late request
+
+Release review
+--------------
+
+Before release 1.0 the landed work was read again from the top level's side:
+what the second stepping's integrators receive, and whether each document
+states what is built. Row 18 above came from the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - Revision B has no hand-off views. ``make views`` built revision A's
+       only, so the second stepping's top level had no abstract with the
+       drive pins on the north edge and no timing at 3.27 ns.
+     - high
+     - The view rules are a template per revision; revision B's views come
+       from its final database and its 3.27 ns constraints, flattened into
+       one SDC.
+     - ``make views``: both read-back reports (``views_check.rpt``) pass,
+       including the pin order check, which failed on revision B's views
+       against the earlier pin order (53 ports out of place)
+   * - 20
+     - Revision B's pin order follows the x of the drive registers in one
+       placement of revision A and interleaves the lanes. The top level
+       cannot route it without crossings, and 39% of the pairs swap between
+       placements.
+     - high
+     - Bus order: revision A's east-edge order, south to north, laid out
+       west to east. The ECO meets it with 223 changed cells.
+     - runs/revb-pin-order.rst (SIGNOFF PASS, frozen 7 of 7) and the pin
+       order check of the views
+   * - 21
+     - The integration notes said the top level "must give the pixel inputs
+       and drive outputs at least 7.272 - 2.55 ns of its own path", the
+       opposite of the constraint.
+     - medium
+     - The notes give 2.55 ns (3.27 ns in revision B) as the most the top
+       level's own path may take, from the mean clock arrival.
+     - The port budgets of both sign-off configurations, which the notes now
+       quote
+   * - 22
+     - The plan's budget table said every pixel input is registered at the
+       port, but ``pix_valid`` passes about 2.8 ns of logic to the table
+       controller's state register and the rank 0 clock gates, and is the
+       port with the least margin in revision B.
+     - medium
+     - Plan corrected to what is built; the integration notes give the
+       path and its margin (+0.358 ns at slow in revision B). RTL unchanged.
+     - Worst setup paths of run release-1.0
+   * - 23
+     - The plan sized the outline from the estimate of about 32,000 cells,
+       while synthesis gives 34,094 at the smallest ``SEGMENTS``.
+     - low
+     - The plan derives the outline from the measured cell area and states
+       what makes up the difference by part.
+     - runs/synth-parts.rst, and the die area goal of sign-off
+   * - 24
+     - The IR-drop feed points were 900 typed coordinates per rail set,
+       repeated in both configurations, with no generator, so the two
+       revisions could drift apart.
+     - low
+     - ``scripts/power_sources.py`` writes one included file from the strap
+       settings and the assumed TopMetal2 pitch.
+     - ``make check-power-file`` in the tests and ``check-power-sources`` in
+       the own checks, each seen to fail on a bad input
+   * - 25
+     - The run records never named the worst paths, only that "the worst
+       setup path at the slow corner is now in a lane".
+     - low
+     - ``make signoff`` lists the five worst setup paths of each mode at the
+       slow corner and the five worst hold paths at the fast corner, with the
+       largest stage of each.
+     - runs/release-1.0.rst
+   * - 26
+     - The integration notes had no picture of revision B.
+     - low
+     - ``doc/layout_revb.png`` with the drive pins on the north edge, drawn
+       by the ECO's make rules.
+     - The integration notes

@@ -101,3 +101,19 @@ Own checks
    * - equivalence (``make equiv``)
      - the netlist equals the RTL
      - one gate of a netlist copy changed from NAND to NOR
+   * - ``power_sources.py`` (``make check-power-file``, ``check-power-sources``)
+     - the committed IR-drop feed points equal the generated ones, and each
+       lies on a TopMetal1 strap of its net in the routed DEF
+     - an edited point in the committed file, a strap offset moved by
+       25.2 um (444 of 444 VDD points off their straps), a wrong die size
+       and a missing DEF
+   * - ``flow/views_check.tcl``
+     - every view of a revision reads back, the models hold the abstract's
+       pins, and every port of the revision's pin order lies on its edge in
+       that order
+     - revision B's views against the earlier pin order (53 ports out of
+       place)
+   * - ``worst_paths.py`` (``make worst-paths``)
+     - lists the worst setup and hold paths from the sign-off reports for
+       the run records
+     - a missing report and a report without paths

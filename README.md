@@ -64,9 +64,9 @@ with ten SRAMs, at 137.5 MHz.
   in `link_ready`) change nothing at the ports by argument, not by proof. The
   request sent one `apb_clk` cycle later is caught by the bench's wait-state
   bound.
-- The pin order of revision B follows the drive registers of an earlier
-  placement of revision A, so some of its nets cross; timing at 3.27 ns has
-  room for that.
+- Sign-off's equivalence check proves all but 166 of 13,351 compare points
+  of the final netlist; those 166 (carry-save product registers of the
+  cross-correction) rest on 20,000 random cycles.
 - The timing views leave out the exceptions that end on inner pins, and the
   slow and fast SPEF are scaled from the typical extraction.
 - IR drop assumes a top-level TopMetal2 grid at a 100 um pitch per rail that
@@ -78,8 +78,8 @@ with ten SRAMs, at 137.5 MHz.
 
 | command | does |
 |---|---|
-| `make` | the whole flow to GDS and the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/` |
-| `make signoff` | rebuilds both revisions from RTL to GDS, runs the sign-off command on each and the own checks |
+| `make` | the whole flow to GDS, revision B's ECO, and the hand-off views of both revisions (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/` and `build/lgc_revb/views/`, each read back |
+| `make signoff` | rebuilds both revisions from RTL to GDS with their views, runs the sign-off command on both side by side, the own checks, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make test` | the test command, which CI runs: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout |
 | `make synth`, `make place` | synthesis, and the layout through detailed placement, into `build/lgc/` |
 | `make bench`, `make bench-verilator` | the bench runs in the simulator or in Verilator |
@@ -102,6 +102,9 @@ a bad input:
 - pixel-clock skew and insertion delay over every register and SRAM clock pin
   at the slow, typical and fast corners, limit 0.6 ns (`make clock-skew`);
 - no shape on TopMetal2 in the GDS (`make topmetal2`);
+- the IR-drop feed points equal their generated file and lie on straps of
+  their nets in the routed layout (`make check-power-sources`; the file
+  comparison alone runs in CI);
 - the floorplan and scan targets on the placed design: utilization,
   keep-outs, pin sides, macro orientation, region density, chains and layers
   (`make check-floorplan`), and the placed stage's constraints, macros and
