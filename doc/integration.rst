@@ -121,7 +121,8 @@ has +0.358 ns at the slow corner with 3.27 ns outside:
     slack at the slow corner            +0.358 ns
 
 The path is the same in revision A, where the 2.55 ns budget leaves it
-+1.078 ns. The flow's own timing of revision B read +0.24 ns on it (run
+0.72 ns more (at the typical corner sign-off gives +2.496 ns in revision A
+and +1.776 ns in revision B). The flow's own timing of revision B read +0.24 ns on it (run
 revb-eco); the sign-off figure above is the one to plan with.
 
 Resets

@@ -66,13 +66,22 @@ def main():
     parser.add_argument("--count", type=int, default=5)
     options = parser.parse_args()
 
-    paths = []
+    # A path that two modes time alike is listed once, with both modes.
+    paths = {}
     for report in options.reports:
-        paths += read_paths(report)
-    paths.sort(key=lambda path: path["slack"])
-    print(f"{'slack':>7}  {'group':<12} {'startpoint':<48} {'endpoint':<48} largest stage")
-    for path in paths[:options.count]:
-        print(f"{path['slack']:7.3f}  {path['group']:<12} {path['start']:<48} {path['end']:<48} {limiting_stage(path)}")
+        mode = report.parent.parent.name
+        for path in read_paths(report):
+            key = (path["start"], path["end"], path["slack"])
+            if key in paths:
+                paths[key]["modes"].append(mode)
+            else:
+                path["modes"] = [mode]
+                paths[key] = path
+    ordered = sorted(paths.values(), key=lambda path: path["slack"])
+    print(f"{'slack':>7}  {'mode':<11} {'startpoint':<48} {'endpoint':<52} largest stage")
+    for path in ordered[:options.count]:
+        modes = ", ".join(path["modes"])
+        print(f"{path['slack']:7.3f}  {modes:<11} {path['start']:<48} {path['end']:<52} {limiting_stage(path)}")
 
 
 if __name__ == "__main__":
