@@ -108,3 +108,12 @@ standard-cell area without the SRAMs (797,822 um2).
      -
      - 463,222 by module, 469,255 flat
      - `synth-parts <synth-parts.rst>`_
+   * - release-1.0
+     - both revisions from a clean clone, SIGNOFF PASS with the release bars
+     - +0.376 (A), +0.358 (B)
+     - 0
+     - +0.109 (fast)
+     - 2 (A), incremental (B)
+     - 0
+     - 584,006 (A), 585,024 (B)
+     - `release-1.0 <release-1.0.rst>`_

@@ -12,42 +12,46 @@ with ten SRAMs, at 137.5 MHz.
 
 ## Status
 
-- **Revision A is signed off**: SIGNOFF PASS with 29 checks passed, and the
-  project's own checks passed, in run [signoff-a3](runs/signoff-a3.rst) on
-  commit e05904e. The figures below come from that run.
-- A clean `make signoff` on commit 10ba29b rebuilt both revisions and gave
-  SIGNOFF PASS on each, with the own checks passed and every figure within 2%
-  of `runs/signoff.csv` ([signoff-final](runs/signoff-final.rst), 40 minutes).
-- **RTL freeze** is at commit 87e7d2e. A later RTL change needs a reason from
-  a report, a review or a failing test, written in its commit message.
-- **Revision B is signed off**: the I/O ECO in `eco/` moves the 99 drive pins
-  to the east half of the north edge and meets the 3.27 ns pixel budgets,
-  adding 94 cells and resizing or moving at most 169 more of 41,172 (0.64%,
-  against 4%). SIGNOFF PASS with 30 checks
-  passed, the frozen check included, and the own checks passed, on commit
-  4e47ed7 ([revb-eco](runs/revb-eco.rst)). Its pin order is
-  `eco/pins_revb.txt`; revision A's is `flow/lgc/pins_reva.txt`.
+**Release 1.0 is signed off.** A clean clone of commit 9b8a564, built from
+an empty folder with `make signoff SIGNOFF_FLAGS=--release`, gave SIGNOFF
+PASS with the release bars on both revisions (revision A 30 checks, revision B
+31 with the frozen check), the own checks passed on both, and every main
+figure lay within 2% of `runs/signoff.csv`, in 14 minutes
+([release-1.0](runs/release-1.0.rst)). The figures below come from that run.
+
+- **RTL freeze** is at commit 87e7d2e; the release changed no RTL.
+- **Revision A** has its drive pins on the upper half of the east edge
+  (`flow/lgc/pins_reva.txt`) and 2.55 ns pixel budgets.
+- **Revision B** is the scripted I/O ECO in `eco/`: the 99 drive pins move to
+  the east half of the north edge in bus order (`eco/pins_revb.txt`,
+  [revb-pin-order](runs/revb-pin-order.rst)), and the pixel budgets tighten
+  to 3.27 ns. It adds 84 cells, resizes 71 and moves 68 of 41,172 (0.54%,
+  against 4%).
+- `make views` writes the hand-off views of both revisions and reads them
+  back; the integration notes list them.
+- CI (`.ci/run`, which runs `make test`) passed from a clean clone of
+  9b8a564 with an empty `HOME` in 2 minutes 22 seconds.
 
 ## Targets and results
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
 | pixel clock, setup at slow / typ / fast | 137.5 MHz (7.272 ns), 5% OCV, 220 ps | +0.376 / +1.108 / +1.335 ns | +0.358 / +1.108 / +1.335 ns |
-| hold at slow / fast | >= 0, 50 ps uncertainty | +0.387 / +0.109 ns | +0.387 / +0.109 ns |
+| hold at slow / typ / fast | >= 0, 50 ps uncertainty | +0.387 / +0.208 / +0.109 ns | +0.387 / +0.208 / +0.109 ns |
 | scan shift (25 MHz) setup / hold | >= 0 | +5.453 / +0.109 ns | +5.453 / +0.109 ns |
-| pixel input and drive output budget | 2.55 ns outside (A), 3.27 ns (B) | met in every mode and corner | 3.27 ns outside, met |
+| pixel input and drive output budget | 2.55 ns outside (A), 3.27 ns (B) | met in every mode and corner | met in every mode and corner; `pix_valid` +0.358 ns at slow |
 | APB budget | 9 ns each way | met | met |
 | throughput | 275 Mpixel/s | 275.03 Mpixel/s (bench `+test=workload`) | same RTL |
 | latency | at most 11 cycles | 11 cycles | 11 cycles |
-| cells | about 32,000 | 34,094 after synthesis at `SEGMENTS` 8 ([synth-segments](runs/synth-segments.rst)) | +94 added, 86 resized |
+| cells | about 32,000 | 34,094 after synthesis at `SEGMENTS` 8 ([synth-parts](runs/synth-parts.rst)) | 84 added, 71 resized, 68 moved |
 | starting utilization | 56% | 56.00% (floorplan check); 58.6% after tree and repair | 58.7% |
-| outline | 3:2 | core 1,889.28 x 1,247.40 um, die 1,909.44 x 1,270.08 um | unchanged (frozen) |
+| outline | 3:2, die at most 2,440,000 um2 | core 1,889.28 x 1,247.40 um, die 1,909.44 x 1,270.08 um (2,425,142 um2) | unchanged (frozen) |
 | pixel-clock skew, every corner | <= 0.6 ns | 0.308 / 0.276 / 0.249 ns at slow / typ / fast (own script) | tree unchanged, 0.308 ns at slow |
 | clock-pin slew at typical | <= 150 ps | 79 ps | 79 ps |
-| static IR drop | <= 3% per rail | 0.06% (0.74 mV) at 44.4 mW | 0.06% at 44.6 mW |
+| static IR drop | <= 3% per rail | 0.062% VDD, 0.040% VSS at 44.4 mW | 0.062%, 0.040% at 44.6 mW |
 | layers | signals Metal1 to Metal5, grid to TopMetal1 | as specified; nothing on TopMetal2 (own script) | as revision A |
 | DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
-| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30 and 17 of 20 (mutant run of commit 98c00d1) | same RTL |
+| coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30 and 17 of 20 | same RTL |
 
 ## Known weaknesses
 
@@ -57,16 +61,17 @@ with ten SRAMs, at 137.5 MHz.
   cells more than estimated, and fewer segments, a smaller control and the
   buffers left to the layout win back about 5,500 of them
   ([synth-parts](runs/synth-parts.rst)).
-- Four mutants survive the bench in the mutant run of commit 98c00d1, all in
-  the APB slave. Two (the decode flops loaded or cleared while an access
-  waits) show only with an APB master that breaks APB4, which the interface
-  excludes; two (`finish_data` loading one edge early, `acknowledged` forced
-  in `link_ready`) change nothing at the ports by argument, not by proof. The
-  request sent one `apb_clk` cycle later is caught by the bench's wait-state
-  bound.
-- Sign-off's equivalence check proves all but 166 of 13,351 compare points
-  of the final netlist; those 166 (carry-save product registers of the
-  cross-correction) rest on 20,000 random cycles.
+- Four mutants survive the bench (run release-1.0), all in the APB slave.
+  Two (the decode flops loaded or cleared while an access waits) show only
+  with an APB master that breaks APB4, which the interface excludes. Two
+  change nothing at the ports by argument, not by proof: `finish_data`
+  loaded in every cycle but the acknowledged one still holds the read word,
+  which is stable from before the acknowledge, and `acknowledged` forced in
+  `link_ready`. The request sent one `apb_clk` cycle later is now caught by
+  the bench's wait-state bound.
+- Sign-off's comparison of the final netlist with the RTL proves all but 166
+  of 13,351 compare points; those 166 (carry-save product registers of the
+  cross-correction) rest on 64 random runs of 20,000 cycles.
 - The timing views leave out the exceptions that end on inner pins, and the
   slow and fast SPEF are scaled from the typical extraction.
 - IR drop assumes a top-level TopMetal2 grid at a 100 um pitch per rail that
