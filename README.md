@@ -69,6 +69,12 @@ figure lay within 2% of `runs/signoff.csv`, in 14 minutes
   which is stable from before the acknowledge, and `acknowledged` forced in
   `link_ready`. The request sent one `apb_clk` cycle later is now caught by
   the bench's wait-state bound.
+- The bench's wait-state bound met only 16 table reads in a free slot, all
+  in one run; the other table reads run beside pixel traffic and are held to
+  the bound with the allowance for busy SRAM edges.
+- The table load time in the plan (285 us, against 793 us of vertical
+  blanking) assumes that the blanking is all that 275 Mpixel/s leaves over
+  the active area at 120 Hz; the specification gives no blanking interval.
 - Sign-off's comparison of the final netlist with the RTL proves all but 166
   of 13,351 compare points; those 166 (carry-save product registers of the
   cross-correction) rest on 64 random runs of 20,000 cycles.
