@@ -106,9 +106,9 @@ and its interconnect must leave that path its share of the 20 ns cycle.
 
 The pixel data and syncs go straight to registers, but ``pix_valid`` also
 decides inside the cycle whether a table access may use the SRAMs and enables
-the rank 0 clock gates. Its path to the table controller's state register has
-the least margin of any port. In revision B's sign-off (run release-1.0) it
-has +0.358 ns at the slow corner with 3.27 ns outside:
+the rank 0 clock gates. In revision B its path to the table controller's
+state register has the least margin of any port, +0.358 ns at the slow corner
+with 3.27 ns outside (sign-off of run release-1.0):
 
 .. code-block:: text
 
@@ -122,8 +122,9 @@ has +0.358 ns at the slow corner with 3.27 ns outside:
 
 The path is the same in revision A, where the 2.55 ns budget leaves it
 0.72 ns more (at the typical corner sign-off gives +2.496 ns in revision A
-and +1.776 ns in revision B). The flow's own timing of revision B read +0.24 ns on it (run
-revb-eco); the sign-off figure above is the one to plan with.
+and +1.776 ns in revision B). The flow's own timing of revision B read
++0.24 ns on it (run revb-eco); the sign-off figure above is the one to plan
+with.
 
 Resets
 ------
