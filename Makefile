@@ -4,16 +4,22 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all test ci function early check flow signoff
 
-SIGNOFF_CONFIG := signoff/lgc.toml
-BUILD_DIR := build/lgc
+# LEVELS
+# LEVEL names the configuration, the flow settings and the build folder: lgc is revision A,
+# from which revision B's ECO starts, and lgc_148 is the 148.5 MHz grade of the same RTL.
+LEVEL ?= lgc
+GRADE := lgc_148
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+BUILD_DIR := build/$(LEVEL)
 
 all: views
 
 # SOURCE DATES
 # Unchanged sources get their recorded dates back before make compares dates, so a stage is
 # redone when the content of its inputs changes and not when a checkout touches them.
-ifeq ($(filter clean,$(MAKECMDGOALS)),)
-$(info $(shell python3 scripts/keep_dates.py $(BUILD_DIR)/source_dates.tsv))
+# One record serves every level, and only the outermost make keeps it.
+ifeq ($(filter clean,$(MAKECMDGOALS))$(MAKELEVEL),0)
+$(info $(shell python3 scripts/keep_dates.py build/source_dates.tsv))
 endif
 
 include tools/synth.mk
@@ -21,8 +27,18 @@ include tools/pnr.mk
 include tools/equiv.mk
 -include tools/bench.mk
 include tools/flow_checks.mk
+ifeq ($(LEVEL),lgc)
 include tools/eco.mk
+endif
 include tools/views.mk
+
+# THE GRADE
+# grade-TARGET makes TARGET for the 148.5 MHz grade in build/lgc_148, for example
+# make grade-place or make grade-gds.
+# The settings that a level's flow exports with ?= are cleared, so that the grade takes its own.
+LEVEL_SETTINGS := RESULTS_DIR REPORTS_DIR LOG_DIR NETLIST SDC_FILE FUNC_SDC CLOCK_TCL
+grade-%:
+	env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$(GRADE) $*
 
 # TESTS
 # The test command that CI runs: the bench, the flow through placement, the floorplan check,

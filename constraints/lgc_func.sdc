@@ -1,6 +1,10 @@
 # CLOCKS
-create_clock -name pix_clk -period 7.272 [get_ports pix_clk]
-create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
+# pix_clk runs at 137.5 MHz unless a level's own file sets ::lgc_pixel_period before it reads
+# this one, as the 148.5 MHz grade does. The bounds below follow the periods set here.
+set pixel_period [expr {[info exists ::lgc_pixel_period] ? $::lgc_pixel_period : 7.272}]
+set apb_period 20.0
+create_clock -name pix_clk -period $pixel_period [get_ports pix_clk]
+create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -85,8 +89,8 @@ set_input_delay {*}$apb_clock -min 0.0 [get_ports apb_rst_n]
 # clock from the port to the registers instead, and hold and removal are not checked because
 # the synchronizers absorb any arrival time. A reset reaches an output port only through the
 # scan bypass, and that path keeps the ordinary budget of the port's clock.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports pix_rst_n] -to [all_registers]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports apb_rst_n] -to [all_registers]
+set_max_delay $pixel_period -ignore_clock_latency -from [get_ports pix_rst_n] -to [all_registers]
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n] -to [all_registers]
 set_false_path -hold -from [get_ports {pix_rst_n apb_rst_n}] -to [all_registers]
 
 # CLOCK CROSSINGS
@@ -98,9 +102,9 @@ set_false_path -hold -from [get_ports {pix_rst_n apb_rst_n}] -to [all_registers]
 # registers at both ends, so that ports with a delay on both clocks are not caught.
 set apb_registers [all_registers -clock apb_clk]
 set pixel_registers [all_registers -clock pix_clk]
-set_max_delay 7.272 -ignore_clock_latency -from $apb_registers -to $pixel_registers
+set_max_delay $pixel_period -ignore_clock_latency -from $apb_registers -to $pixel_registers
 set_false_path -hold -from $apb_registers -to $pixel_registers
-set_max_delay 7.272 -ignore_clock_latency -from $pixel_registers -to $apb_registers
+set_max_delay $pixel_period -ignore_clock_latency -from $pixel_registers -to $apb_registers
 set_false_path -hold -from $pixel_registers -to $apb_registers
 
 # TEST PINS IN THE LAYOUT FLOW

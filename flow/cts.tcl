@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/report.tcl
 
 # TRUNK
-source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/clock.tcl
+source $::env(CLOCK_TCL)
 set_dont_touch [get_cells $trunk_buffers]
 detailed_placement
 

@@ -1,11 +1,14 @@
 export DESIGN_NAME    ?= lgc
 export PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export FLOW_DIR       := $(CURDIR)/flow
-export RESULTS_DIR    ?= $(CURDIR)/build/$(DESIGN_NAME)
+export RESULTS_DIR    ?= $(CURDIR)/build/$(LEVEL)
 export REPORTS_DIR    ?= $(RESULTS_DIR)/reports
 export LOG_DIR        ?= $(RESULTS_DIR)/logs
 export NETLIST        ?= $(RESULTS_DIR)/synth/$(DESIGN_NAME).v
 export SDC_FILE       ?= $(CURDIR)/constraints/$(DESIGN_NAME)_flow.sdc
+# The functional constraints that the flow's file reads, and the clock trunk script.
+export FUNC_SDC       ?= constraints/$(DESIGN_NAME)_func.sdc
+export CLOCK_TCL      ?= $(CURDIR)/flow/$(DESIGN_NAME)/clock.tcl
 
 export COEF_SRAM      := RM_IHPSG13_1P_256x64_c2_bm_bist
 export INTERP_SRAM    := RM_IHPSG13_1P_256x48_c2_bm_bist
