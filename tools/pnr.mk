@@ -1,5 +1,5 @@
 # Place and route with laypnr, which takes OpenROAD's Tcl. The scripts live in
-# flow/ and the block's settings in flow/$(DESIGN_NAME)/config.mk.
+# flow/ and the block's settings in flow/$(LEVEL)/config.mk.
 
 PNR           ?= laypnr
 OPENROAD      ?= openroad
@@ -7,8 +7,9 @@ PYTHON        ?= python3
 PYTHON_EXE    ?= python3
 PNR_THREADS   ?= 8
 DESIGN_NAME   ?= lgc
+LEVEL         ?= $(DESIGN_NAME)
 
-include flow/$(DESIGN_NAME)/config.mk
+include flow/$(LEVEL)/config.mk
 export NUM_CORES ?= $(PNR_THREADS)
 
 PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
@@ -24,25 +25,25 @@ place: $(RESULTS_DIR)/3_place.odb $(REPORTS_DIR)/place.png
 early-def: $(RESULTS_DIR)/3_place.def
 place-image: $(REPORTS_DIR)/place.png
 
-$(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/$(DESIGN_NAME)/config.mk flow/setup.tcl flow/scan.tcl flow/pdn.tcl \
-                                flow/$(DESIGN_NAME)/floorplan.tcl flow/tracks.tcl $(PIN_ORDER)
-	$(PNR_RUN) -log $(LOG_DIR)/1_floorplan.log flow/$(DESIGN_NAME)/floorplan.tcl
+$(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/$(LEVEL)/config.mk flow/setup.tcl flow/scan.tcl flow/pdn.tcl \
+                                flow/$(LEVEL)/floorplan.tcl flow/outline.tcl flow/tracks.tcl $(PIN_ORDER)
+	$(PNR_RUN) -log $(LOG_DIR)/1_floorplan.log flow/$(LEVEL)/floorplan.tcl
 
-$(RESULTS_DIR)/2_place_global.odb: $(RESULTS_DIR)/1_floorplan.odb flow/$(DESIGN_NAME)/config.mk flow/global_place.tcl flow/scan.tcl
+$(RESULTS_DIR)/2_place_global.odb: $(RESULTS_DIR)/1_floorplan.odb flow/$(LEVEL)/config.mk flow/global_place.tcl flow/scan.tcl
 	LOAD_STAGE=1_floorplan $(PNR_RUN) -log $(LOG_DIR)/2_place_global.log flow/global_place.tcl
 
-$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &: $(RESULTS_DIR)/2_place_global.odb flow/$(DESIGN_NAME)/config.mk flow/place.tcl
+$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &: $(RESULTS_DIR)/2_place_global.odb flow/$(LEVEL)/config.mk flow/place.tcl
 	LOAD_STAGE=2_place_global $(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
 
-$(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/4_cts.v &: $(RESULTS_DIR)/3_place.odb $(SDC_FILE) constraints/$(DESIGN_NAME)_func.sdc \
-                                flow/$(DESIGN_NAME)/config.mk flow/cts.tcl flow/$(DESIGN_NAME)/clock.tcl flow/report.tcl
+$(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/4_cts.v &: $(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FUNC_SDC) \
+                                flow/$(LEVEL)/config.mk flow/cts.tcl $(CLOCK_TCL) flow/report.tcl
 	LOAD_STAGE=3_place $(PNR_CORNERS_RUN) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
 
-$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.v &: $(RESULTS_DIR)/4_cts.odb flow/$(DESIGN_NAME)/config.mk \
+$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.v &: $(RESULTS_DIR)/4_cts.odb flow/$(LEVEL)/config.mk \
                                 flow/route.tcl flow/report.tcl
 	LOAD_STAGE=4_cts $(PNR_CORNERS_RUN) -log $(LOG_DIR)/5_route.log flow/route.tcl
 
-$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(RESULTS_DIR)/5_route.odb flow/$(DESIGN_NAME)/config.mk \
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(RESULTS_DIR)/5_route.odb flow/$(LEVEL)/config.mk \
                                 flow/final.tcl flow/report.tcl
 	LOAD_STAGE=5_route $(PNR_CORNERS_RUN) -log $(LOG_DIR)/6_final.log flow/final.tcl
 
@@ -77,4 +78,4 @@ $(REPORTS_DIR)/place.png: $(RESULTS_DIR)/3_place.def flow/image.tcl
 check-floorplan: $(RESULTS_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(RESULTS_DIR)/1_floorplan.def \
 	  --placed-def $(RESULTS_DIR)/3_place.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  --pin-order $(PIN_ORDER) --settings flow/$(DESIGN_NAME)/config.mk --flow-dir flow
+	  --pin-order $(PIN_ORDER) --settings flow/$(LEVEL)/config.mk --flow-dir flow
