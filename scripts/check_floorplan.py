@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import os
 import re
 import sys
 from collections import defaultdict
@@ -8,6 +9,7 @@ from collections import defaultdict
 # TARGETS
 UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 1.0
+FIXED_DIE_UTILIZATION_MAX_PCT = 57.0
 OUTLINE_RATIO = 1.5
 OUTLINE_TOLERANCE = 0.005
 CHANNEL_DENSITY_PCT = 60.0
@@ -31,6 +33,7 @@ ORIENTATION = {
 BUFFER_MASTERS = re.compile(r"^sg13g2_(buf|dlygate|dlymux)")
 INVERTER_MASTERS = re.compile(r"^sg13g2_inv")
 CLOCK_GATE_MASTERS = re.compile(r"^sg13g2_s?lgcp")
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 failures = []
 
@@ -136,13 +139,20 @@ def overlap(a, b):
     return max(width, 0) * max(height, 0)
 
 
-def read_settings(path):
-    settings = {}
+# An included file is read where its include line stands, so a later assignment overrides it.
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip()
+            include = re.match(r"\s*include\s+(.+)", line)
+            if include:
+                for name in include.group(1).split("#", 1)[0].split():
+                    name = name.replace("$(CURDIR)", REPOSITORY)
+                    read_settings(name if os.path.isabs(name) else os.path.join(REPOSITORY, name), settings)
+                continue
+            match = re.match(r"\s*export\s+(\w+)\s*([:?]?)=\s*(.*)", line)
+            if match and not (match.group(2) == "?" and match.group(1) in settings):
+                settings[match.group(1)] = match.group(3).strip()
     return settings
 
 
@@ -162,7 +172,7 @@ def macro_role(name, master, coef_master, interp_master):
 
 
 # CHECKS
-def check_outline(floorplan, sizes, classes):
+def check_outline(floorplan, sizes, classes, settings):
     dbu = floorplan.dbu
     die_width = (floorplan.die[2] - floorplan.die[0]) / dbu
     die_height = (floorplan.die[3] - floorplan.die[1]) / dbu
@@ -179,12 +189,31 @@ def check_outline(floorplan, sizes, classes):
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print(f"      die {die_width:.2f} x {die_height:.2f} um, core {(core[2] - core[0]) / dbu:.2f} x {(core[3] - core[1]) / dbu:.2f} um")
     print(f"      cells {cell_area:.0f} um2 + macros {macro_area:.0f} um2 over core {core_area:.0f} um2")
-    report("starting utilization", f"{utilization:.2f} %",
-           abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-           f"{UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE_PCT} %")
+    die_size = settings.get("DIE_SIZE", "").split()
+    if die_size:
+        check_die(floorplan, die_size)
+        report("starting utilization", f"{utilization:.2f} %", utilization <= FIXED_DIE_UTILIZATION_MAX_PCT,
+               f"<= {FIXED_DIE_UTILIZATION_MAX_PCT} %")
+    else:
+        report("starting utilization", f"{utilization:.2f} %",
+               abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+               f"{UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE_PCT} %")
     ratio = die_width / die_height
     report("outline width over height", f"{ratio:.4f}", abs(ratio - OUTLINE_RATIO) <= OUTLINE_RATIO * OUTLINE_TOLERANCE,
            f"{OUTLINE_RATIO} +- {100 * OUTLINE_TOLERANCE:.1f} %")
+
+
+def check_die(floorplan, die_size):
+    dbu = floorplan.dbu
+    value = f"{(floorplan.die[2] - floorplan.die[0]) / dbu:.3f} x {(floorplan.die[3] - floorplan.die[1]) / dbu:.3f} um"
+    try:
+        width, height = (float(word) for word in die_size)
+    except ValueError:
+        report("die size", value, False, f"DIE_SIZE {' '.join(die_size)} unreadable")
+        return
+    expected = (0, 0, round(width * dbu), round(height * dbu))
+    on_grid = abs(width * dbu - expected[2]) < 1e-6 and abs(height * dbu - expected[3]) < 1e-6
+    report("die size", value, on_grid and floorplan.die == expected, f"DIE_SIZE {width:.3f} x {height:.3f} um")
 
 
 def check_macros(placed, sizes, classes, settings):
@@ -292,13 +321,18 @@ def check_density(placed, sizes, classes, macros, roles, gap, corridor):
                f"<= {OPEN_AREA_MAX_DENSITY_PCT} %" if limited else "reported")
 
 
-def check_pins(placed, pin_order, settings):
+def edge_distances(die, x, y):
+    return {"west": abs(x - die[0]), "east": abs(die[2] - x), "south": abs(y - die[1]), "north": abs(die[3] - y)}
+
+
+def check_pins(placed, pin_orders, settings):
     expected = {}
-    with open(pin_order) as handle:
-        for line in handle:
-            words = line.split()
-            if words and not words[0].startswith("#"):
-                expected[words[2]] = words[0]
+    for pin_order in pin_orders:
+        with open(pin_order) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    expected[words[2]] = words[0]
     die = placed.die
     wrong_side = []
     wrong_layer = []
@@ -308,7 +342,7 @@ def check_pins(placed, pin_order, settings):
             missing.append(port)
             continue
         layers, (x, y), _ = placed.pins[port]
-        distance = {"west": abs(x - die[0]), "east": abs(die[2] - x), "south": abs(y - die[1]), "north": abs(die[3] - y)}
+        distance = edge_distances(die, x, y)
         if min(distance, key=distance.get) != side or distance[side] > 1000:
             wrong_side.append(port)
         if any(layer not in SIGNAL_LAYERS for layer in layers):
@@ -321,6 +355,63 @@ def check_pins(placed, pin_order, settings):
     report("signal pins off Metal2..Metal5", str(len(wrong_layer)), not wrong_layer, ", ".join(wrong_layer[:4]))
     supply_layers = {layer for name, (layers, _, use) in placed.pins.items() if use in ("POWER", "GROUND") for layer in layers}
     report("supply pin layers", " ".join(sorted(supply_layers)) or "none", supply_layers == {SUPPLY_LAYER}, SUPPLY_LAYER)
+
+
+def read_pin_positions(path, dbu):
+    def to_dbu(word):
+        value = float(word) * dbu
+        if abs(value - round(value)) > 1e-6:
+            raise ValueError(f"{word} um is off the {1 / dbu} um grid")
+        return round(value)
+
+    die = None
+    positions = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                if words[0] == "die" and len(words) == 5 and die is None:
+                    die = tuple(to_dbu(word) for word in words[1:])
+                elif len(words) == 5 and words[0] in ("west", "east", "south", "north") and words[4] not in positions:
+                    positions[words[4]] = (words[0], to_dbu(words[1]), to_dbu(words[2]), words[3])
+                else:
+                    raise ValueError("not a die or port line, or a repeated one")
+            except ValueError as error:
+                raise ValueError(f"line {number}: {error}") from None
+    if die is None or not positions:
+        raise ValueError("no die line" if die is None else "no ports")
+    return die, positions
+
+
+# The reference comes from revision B's routed layout and is kept in the repository, so that
+# the check runs where only the placement is built.
+def check_pin_positions(placed, path):
+    dbu = placed.dbu
+    try:
+        die, positions = read_pin_positions(path, dbu)
+    except (OSError, ValueError) as error:
+        report("pin position reference", path, False, f"unreadable: {error}")
+        return
+    report("pin position reference", f"{len(positions)} ports", True, path)
+
+    def size(box):
+        return f"{(box[2] - box[0]) / dbu:.3f} x {(box[3] - box[1]) / dbu:.3f} um"
+
+    report("reference die", size(die), die == placed.die, f"placed {size(placed.die)}")
+    off = []
+    for port, (side, x, y, layer) in positions.items():
+        layers, location, _ = placed.pins.get(port, ([], None, None))
+        if location != (x, y) or layers != [layer]:
+            off.append(port)
+            continue
+        distance = edge_distances(placed.die, x, y)
+        if min(distance, key=distance.get) != side:
+            off.append(port)
+    signal_ports = [name for name, (_, _, use) in placed.pins.items() if use not in ("POWER", "GROUND")]
+    off += [name for name in signal_ports if name not in positions]
+    report("ports off the reference positions", f"{len(off)} of {len(signal_ports)}", not off, ", ".join(off[:4]))
 
 
 def check_layers(placed, settings, flow_dir):
@@ -453,25 +544,32 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--pin-order", nargs="+", required=True)
+    parser.add_argument("--pin-positions")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--flow-dir", required=True)
     arguments = parser.parse_args()
 
     sizes, classes = read_lef(arguments.lef)
-    settings = read_settings(arguments.settings)
+    try:
+        settings = read_settings(arguments.settings)
+    except OSError as error:
+        print(f"FAIL  settings unreadable: {error}")
+        return 1
     floorplan = Def(arguments.floorplan_def)
     placed = Def(arguments.placed_def)
     placed.core = floorplan.core
 
     print("UTILIZATION AND OUTLINE")
-    check_outline(floorplan, sizes, classes)
+    check_outline(floorplan, sizes, classes, settings)
     print("MACROS AND KEEP-OUTS")
     macros, roles, gap, corridor = check_macros(placed, sizes, classes, settings)
     print("REGION DENSITY")
     check_density(placed, sizes, classes, macros, roles, gap, corridor)
     print("PINS")
     check_pins(placed, arguments.pin_order, settings)
+    if arguments.pin_positions:
+        check_pin_positions(placed, arguments.pin_positions)
     print("LAYERS")
     check_layers(placed, settings, arguments.flow_dir)
     print("SCAN")

@@ -13,6 +13,7 @@ FOUR_STATE_RTL     ?= rtl/lgc.f
 FOUR_STATE_NETLIST ?= $(CHECK_BUILD)/final.v
 CLOCK_SKEW_DEF     ?= $(CHECK_BUILD)/final.def
 CLOCK_SKEW_LIMIT   ?= 0.6
+CLOCK_SKEW_ARGS    ?=
 TOPMETAL2_GDS      ?= $(CHECK_BUILD)/final.gds
 POWER_SOURCES_DEF  ?= $(CHECK_BUILD)/final.def
 
@@ -22,7 +23,8 @@ include tools/sim.mk
 
 clock-skew:
 	$(CHECK_PYTHON) scripts/clock_skew.py $(CLOCK_SKEW_DEF) --limit $(CLOCK_SKEW_LIMIT) \
-	  --openroad $(CHECK_OPENROAD) --threads $(CHECK_THREADS) --work $(CHECK_DIR)/clock_skew
+	  --openroad $(CHECK_OPENROAD) --threads $(CHECK_THREADS) --work $(CHECK_DIR)/clock_skew \
+	  $(CLOCK_SKEW_ARGS)
 
 topmetal2:
 	$(CHECK_PYTHON) scripts/check_topmetal2.py $(TOPMETAL2_GDS)
@@ -45,6 +47,13 @@ check-power-file:
 check-power-sources:
 	$(CHECK_PYTHON) scripts/power_sources.py $(POWER_SOURCES_ARGS) --output $(CHECK_DIR)/power.toml \
 	  --compare $(POWER_SOURCES) --def $(POWER_SOURCES_DEF)
+
+# PIN POSITIONS
+# Revision B's routed pins, kept in the repository for the floorplan check of the grade, which
+# takes them. Run it again whenever revision B's pins move.
+.PHONY: pin-positions
+pin-positions:
+	$(CHECK_PYTHON) scripts/pin_positions.py --def build/lgc_revb/final.def --output eco/pins_revb_positions.txt
 
 # Every check runs even after one fails, so that a sign-off run shows all the misses.
 own-checks:
