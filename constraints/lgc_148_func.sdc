@@ -12,7 +12,4 @@ unset ::lgc_pixel_period
 set_input_delay {*}$pixel_clock -max 3.27 $pixel_inputs
 set_output_delay {*}$pixel_clock -max 3.27 $drive_outputs
 
-# SLEW
-# At most 1.0 ns on every net at every corner. The SRAM pins keep their own tighter limits
-# from their Liberty (0.595 ns slow, 0.476 ns typical, 0.38 ns fast).
-set_max_transition 1.0 [current_design]
+source [file join [file dirname [info script]] lgc_148_slew.sdc]

@@ -15,7 +15,7 @@ sdc = ["constraints/lgc_148_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lgc_shift.sdc"]
+sdc = ["constraints/lgc_shift.sdc", "constraints/lgc_148_slew.sdc"]
 
 # MACROS
 [[macro]]
