@@ -47,4 +47,5 @@ check_placement
 
 estimate_parasitics -placement
 report_stage_timing 4_cts
+report_path_classes 4_cts
 write_stage 4_cts

@@ -1,4 +1,71 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
+
+# TIE CELLS
+# The timer takes a tie net as constant and reports no slew on it, so repair may buffer a
+# shared one for fanout with edges that sign-off finds over the limit. A level with
+# TIE_SEPARATION set gives every tied input its own tie cell beside it instead.
+# The timing-driven placer buffers tie nets too, so those buffers and inverters go first and
+# each load is tied straight to a tie cell of its value.
+proc constant_loads {net value} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          set output $pin
+        }
+      }
+      set next [expr {$kind eq "inv" ? !$value : $value}]
+      lappend ::constant_buffers $inst
+      lappend loads {*}[constant_loads [$output getNet] $next]
+    } else {
+      lappend loads [list $iterm $value]
+    }
+  }
+  return $loads
+}
+
+if {[info exists ::env(TIE_SEPARATION)] && $::env(TIE_SEPARATION) ne ""} {
+  set ::constant_buffers {}
+  set tie_nets [dict create]
+  set constant_loads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in {sg13g2_tiehi sg13g2_tielo}} {
+      set value [expr {$master eq "sg13g2_tiehi"}]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      dict set tie_nets $value $net
+      lappend constant_loads {*}[constant_loads $net $value]
+    }
+  }
+  foreach load $constant_loads {
+    lassign $load iterm value
+    $iterm disconnect
+    $iterm connect [dict get $tie_nets $value]
+  }
+  foreach inst [lsort -unique $::constant_buffers] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  utl::report "Tie nets: [llength [lsort -unique $::constant_buffers]] buffers and inverters removed, [llength $constant_loads] loads tied directly"
+  repair_tie_fanout -separation $::env(TIE_SEPARATION)
+}
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
@@ -26,5 +93,6 @@ report_checks -path_delay max -group_path_count $::env(REPORT_PATH_COUNT) -endpo
   -fields {fanout cap slew} -digits 3 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_design_area >> $timing_report
+report_path_classes 3_place
 
 write_stage 3_place

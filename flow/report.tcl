@@ -72,3 +72,38 @@ proc report_stage_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   report_design_area >> $file
 }
+
+# WORST PATH BY CLASS
+# The worst setup path of each class that the grade's budgets name, for judging a floorplan
+# at placement and global route. scripts/path_classes.py reads the report.
+proc report_path_class {channel name args} {
+  puts $channel "### $name"
+  with_output_to_variable text [list report_checks -path_delay max {*}$args -format full -fields {slew cap fanout} -digits 3]
+  puts $channel $text
+}
+
+proc report_path_classes {stage} {
+  set channel [open $::env(REPORTS_DIR)/${stage}_classes.rpt w]
+  set srams {}
+  foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    lappend srams [get_full_name $sram]
+  }
+  foreach sram [lsort $srams] {
+    report_path_class $channel "SRAM read $sram" -through [get_pins -of_objects [get_cells $sram] -filter "direction == output"]
+  }
+  foreach lane {0 1} {
+    report_path_class $channel "lane $lane multiplier R2 to R3" -from [all_registers] -to [get_cells lane_$lane.cross_correction.product_*_r3*]
+    report_path_class $channel "lane $lane color sum R3 to R4" -from [all_registers] -to [get_cells lane_$lane.cross_correction.color_sum_r4*]
+    report_path_class $channel "lane $lane interpolation R8 to R9" -from [all_registers] -to [get_cells lane_$lane.duty*.interpolation.product_*_r9*]
+  }
+  report_path_class $channel "pix_valid" -from [get_ports pix_valid]
+  report_path_class $channel "pixel inputs" -from [get_ports {pix_data[*] pix_line_start pix_frame_start}]
+  report_path_class $channel "drive outputs" -to [get_ports drv_*]
+  set apb_registers [all_registers -clock apb_clk]
+  set pixel_registers [all_registers -clock pix_clk]
+  report_path_class $channel "crossing apb_clk to pix_clk" -from $apb_registers -to $pixel_registers
+  report_path_class $channel "crossing pix_clk to apb_clk" -from $pixel_registers -to $apb_registers
+  report_path_class $channel "APB ports" -from [get_ports apb_*] -to [get_ports apb_*]
+  report_path_class $channel "all" 
+  close $channel
+}

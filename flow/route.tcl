@@ -50,6 +50,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_path_classes 5_route_global
 
 # ANTENNAS ON GLOBAL ROUTES
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
@@ -86,3 +88,4 @@ write_stage 5_route
 # TIMING ON EXTRACTED WIRES
 read_extracted_parasitics 5_route
 report_stage_timing 5_route
+report_path_classes 5_route

@@ -3,7 +3,7 @@
 include $(CURDIR)/flow/lgc/config.mk
 
 export SDC_FILE   := $(CURDIR)/constraints/lgc_148_flow.sdc
-export FUNC_SDC   := constraints/lgc_148_func.sdc constraints/lgc_func.sdc
+export FUNC_SDC   := constraints/lgc_148_func.sdc constraints/lgc_func.sdc constraints/lgc_148_slew.sdc
 
 # FLOORPLAN
 # The die is the released one, so that the grade fits the second stepping's slot; the
@@ -11,3 +11,19 @@ export FUNC_SDC   := constraints/lgc_148_func.sdc constraints/lgc_func.sdc
 # file, which replace their east-edge entries.
 export DIE_SIZE   := 1909.44 1270.08
 export PIN_ORDER  := $(CURDIR)/flow/lgc/pins_reva.txt $(CURDIR)/eco/pins_revb.txt
+export PIN_POSITIONS := $(CURDIR)/eco/pins_revb_positions.txt
+
+# PLACEMENT
+# Every tied input gets its own tie cell, since the 1.0 ns slew limit reaches tie nets too.
+export TIE_SEPARATION := 1
+
+# PLACEMENT PLAN
+# Each word turns on one part of the grade's floorplan script: the drive register bank under
+# the north-east pins, the table controller's state registers beside the west-middle pins,
+# the read registers along each SRAM's pin edge, and the pix_valid buffer tree.
+export PLACEMENT_PLAN   := drive control pix_valid
+export DRIVE_BANK_DEPTH := 60
+export CONTROL_BOX      := 150 100
+export R2_STRIP_DEPTH   := 15
+export PIX_VALID_ROOT   := sg13g2_buf_8
+export PIX_VALID_BRANCH := sg13g2_buf_4

@@ -1,5 +1,180 @@
 # The 148.5 MHz grade: the released die, the SRAM columns of the release, revision A's pins
-# with revision B's drive pins, and the power grid.
+# with revision B's drive pins, and the power grid; then the grade's placement plan.
 source $::env(FLOW_DIR)/outline.tcl
 
+set report [open $::env(REPORTS_DIR)/floorplan.rpt a]
+puts $report "\nplacement plan: $::env(PLACEMENT_PLAN)"
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}
+
+proc is_register {inst} {
+  return [[$inst getMaster] isSequential]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+}
+
+# A region holds its group's cells inside its box; other cells may share it.
+proc plan_region {name box insts} {
+  global report
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $insts {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double([$block getDefUnits]) ** 2}]
+  }
+  set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  puts $report [format "%-30s %4d cells %8.0f um2 in x %.2f to %.2f, y %.2f to %.2f (%.0f %%)" \
+    $name [llength $insts] $area $x0 $x1 $y0 $y1 [expr {100.0 * $area / $box_area}]]
+}
+
+# Cells that a net drives, through buffers
+proc loads_through_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend loads {*}[loads_through_buffers [$output getNet]]
+        }
+      }
+    } else {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
+proc driver_through_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![is_buffer $inst]} {
+        return $inst
+      }
+      return [driver_through_buffers [[$inst findITerm A] getNet]]
+    }
+  }
+  return ""
+}
+
+set plan $::env(PLACEMENT_PLAN)
+
+# DRIVE REGISTER BANK
+# The registers behind the drive ports sit in a band under the north-east pins.
+if {"drive" in $plan} {
+  set drive_registers {}
+  foreach bterm [$block getBTerms] {
+    if {[string match drv_* [$bterm getName]]} {
+      set inst [driver_through_buffers [$bterm getNet]]
+      if {$inst eq "" || ![is_register $inst]} {
+        utl::error FLW 20 "Drive port [$bterm getName] has no register behind it"
+      }
+      lappend drive_registers $inst
+    }
+  }
+  lassign $span(north,east) bank_left bank_right
+  plan_region drive_bank [list $bank_left [expr {$core_top - $::env(DRIVE_BANK_DEPTH)}] $bank_right $core_top] \
+    [lsort -unique $drive_registers]
+}
+
+# TABLE CONTROLLER
+# The controller's state registers, which pix_valid reaches within the cycle, sit beside the
+# west-middle pixel pins. The breakpoint registers and the held command and read words stay
+# free, since their loads are in the lanes and at the SRAMs.
+if {"control" in $plan} {
+  set control_registers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match table_control.* $name] && [is_register $inst] &&
+        ![regexp {^table_control\.(color_registers|command_|read_data)} $name]} {
+      lappend control_registers $inst
+    }
+  }
+  lassign $::env(CONTROL_BOX) control_width control_height
+  plan_region table_control [list $core_left [expr {$center - $control_height / 2.0}] \
+    [expr {$core_left + $control_width}] [expr {$center + $control_height / 2.0}]] $control_registers
+}
+
+# READ REGISTERS AT THE SRAMS
+# Each SRAM's read registers (R2) sit in a strip along its pin edge, just outside the halo,
+# so that the read data's wires stay short. The SRAMs' pins are on their south edge, or on
+# the north edge when mirrored.
+if {"r2" in $plan} {
+  foreach inst $macros {
+    set read_registers {}
+    foreach iterm [$inst getITerms] {
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        foreach load [loads_through_buffers [$iterm getNet]] {
+          if {[is_register $load]} {
+            lappend read_registers $load
+          }
+        }
+      }
+    }
+    if {[llength $read_registers] == 0} {
+      utl::error FLW 21 "SRAM [$inst getName] has no read register"
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($dbu)}]
+    set right [expr {[$box xMax] / double($dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+      set top [expr {[$box yMin] / double($dbu) - $halo}]
+      set strip [list $left [expr {$top - $::env(R2_STRIP_DEPTH)}] $right $top]
+    } else {
+      set bottom [expr {[$box yMax] / double($dbu) + $halo}]
+      set strip [list $left $bottom $right [expr {$bottom + $::env(R2_STRIP_DEPTH)}]]
+    }
+    set name [string map {. _ [ _ ] {}} [string map {\\ {}} [$inst getName]]]
+    plan_region read_$name $strip [lsort -unique $read_registers]
+  }
+}
+
+# PIXEL VALID TREE
+# pix_valid reaches the controller's state logic, the flag pipe and both lanes' first clock
+# gates. A root buffer at the pin drives one branch buffer for each, so that the lanes' long
+# wires do not load the controller's path.
+if {"pix_valid" in $plan} {
+  set pin_net [[$block findBTerm pix_valid] getNet]
+  set branches [dict create]
+  foreach iterm [$pin_net getITerms] {
+    set load [$iterm getInst]
+    if {[regexp {^lane_(\d)\.} [$load getName] -> lane]} {
+      dict lappend branches lane_$lane $iterm
+    } else {
+      dict lappend branches control $iterm
+    }
+  }
+  set root_master [$db findMaster $::env(PIX_VALID_ROOT)]
+  set branch_master [$db findMaster $::env(PIX_VALID_BRANCH)]
+  set root [odb::dbInst_create $block $root_master pix_valid_root]
+  set root_net [odb::dbNet_create $block pix_valid_root_net]
+  dict for {branch iterms} $branches {
+    set buffer [odb::dbInst_create $block $branch_master pix_valid_$branch]
+    set net [odb::dbNet_create $block pix_valid_${branch}_net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $net
+    puts $report [format "pix_valid branch %-12s %3d loads" $branch [llength $iterms]]
+  }
+  [$root findITerm A] connect $pin_net
+  [$root findITerm X] connect $root_net
+}
+
+close $report
 write_stage 1_floorplan
