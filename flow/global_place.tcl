@@ -43,12 +43,6 @@ foreach area $open_areas {
   lappend blockages $blockage
 }
 
-# CLUSTERS
-# A level may keep groups of cells together for the placer.
-if {[info exists ::env(PLACEMENT_CLUSTERS_TCL)] && $::env(PLACEMENT_CLUSTERS_TCL) ne ""} {
-  source $::env(PLACEMENT_CLUSTERS_TCL)
-}
-
 # FIRST PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -skip_routability
 
