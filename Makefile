@@ -12,7 +12,7 @@ GRADE := lgc_148
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 BUILD_DIR := build/$(LEVEL)
 
-all: views
+all: views grade-views
 
 # SOURCE DATES
 # Unchanged sources get their recorded dates back before make compares dates, so a stage is
@@ -41,9 +41,11 @@ grade-%:
 	env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$(GRADE) $*
 
 # TESTS
-# The test command that CI runs: the bench, the flow through placement, the floorplan check,
-# equivalence of the placed netlist and the early sign-off on the placed layout.
-test ci: function flow check equiv-placed early
+# The test command that CI runs, for revision A and for the grade: the bench, the flow through
+# placement, the floorplan check, equivalence of the placed netlist and the early sign-off on
+# the placed layout.
+LAYOUT_TESTS := flow check equiv-placed early
+test ci: function $(LAYOUT_TESTS) grade-function $(addprefix grade-,$(LAYOUT_TESTS))
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -61,21 +63,23 @@ early: $(RESULTS_DIR)/3_place.def
 include scripts/checks.mk
 
 # SIGN-OFF
-# Rebuilds the layout to GDS and the views, runs the sign-off command on both revisions side
-# by side and then the project's own checks. Everything runs even after a miss, so one report
-# shows them all. SIGNOFF_FLAGS=--release applies the release bars.
+# Rebuilds the three levels to GDS with their views, runs the sign-off command on all three
+# side by side and then the project's own checks on each. Everything runs even after a miss,
+# so one report shows them all. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
+LEVELS := lgc lgc_revb $(GRADE)
 
-signoff: gds revb views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff.log 2>&1 & reva=$$!; \
-	signoff run signoff/lgc_revb.toml $(SIGNOFF_FLAGS) > $(REVB_DIR)/signoff.log 2>&1 & revb=$$!; \
-	wait $$reva || status=1; \
-	wait $$revb || status=1; \
-	cat $(BUILD_DIR)/signoff.log $(REVB_DIR)/signoff.log; \
+signoff: gds revb views grade-gds grade-views
+	status=0; pids=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do cat build/$$level/signoff.log; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_BUILD=$(REVB_DIR) CHECK_DIR=$(REVB_DIR)/checks \
 	  SCAN_SHIFT_CHAINS=$(RESULTS_DIR)/reports/scan_chains.rpt || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
 
@@ -84,7 +88,7 @@ signoff: gds revb views
 # fast corner, read from the sign-off timing reports, for the run records.
 .PHONY: worst-paths
 worst-paths:
-	set -e; for name in lgc lgc_revb; do \
+	set -e; for name in $(LEVELS); do \
 	  timing=build/signoff/$$name/timing; report=build/$$name/reports/worst_paths.txt; \
 	  echo "$$name setup, func, slow" > $$report; \
 	  $(PYTHON_EXE) scripts/worst_paths.py $$timing/func/slow_*/setup.rpt >> $$report; \

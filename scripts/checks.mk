@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Each file is a variable, so that a check can run on an earlier stage, for example
 # make scan-shift SCAN_SHIFT_NETLIST=build/lgc/3_place.v
-CHECK_BUILD        ?= build/lgc
+CHECK_BUILD        ?= $(BUILD_DIR)
 CHECK_DIR          ?= $(CHECK_BUILD)/checks
 CHECK_THREADS      ?= 4
 CHECK_PYTHON       ?= $(or $(PYTHON_EXE),python3)
