@@ -2,8 +2,8 @@
 # Proves EQUIV_NETLIST equal to the RTL. The checker refuses paths through a link and inputs
 # in its own folder, so it runs in the real folder with its inputs in in/.
 EQUIV_NETLIST ?= $(SYNTH_DIR)/lgc.v
-EQUIV_STAGES ?= build/lgc/synth/stages
-EQUIV_DIR ?= build/lgc/equiv
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
 EQUIV_WALL_S ?= 3600
 
 KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -46,7 +46,7 @@ $(2)/views/$(DESIGN_NAME)_slow.spef $(2)/views/$(DESIGN_NAME)_fast.spef: \
 # CONSTRAINTS
 # A revision's SDC may source the functional file beside it. The views need one file, so
 # that line is replaced by the file's text.
-$(2)/views_func.sdc: $(3) constraints/$(DESIGN_NAME)_func.sdc
+$(2)/views_func.sdc: $(3) $(FUNC_SDC)
 	@mkdir -p $$(@D)
 	awk '/^source \[file join \[file dirname \[info script\]\] [^ ]+\]$$$$/ { \
 	       file = "constraints/" substr($$$$NF, 1, length($$$$NF) - 1); \
@@ -77,8 +77,16 @@ $(2)/reports/views_check.rpt: $$(VIEW_NAMES_$(1)) flow/views_check.tcl $(4)
 	mv $$@.new $$@
 endef
 
+# Revision A's make builds the views of both revisions, and the grade's make its own.
+ifeq ($(LEVEL),lgc)
 $(eval $(call view_rules,reva,$(RESULTS_DIR),constraints/$(DESIGN_NAME)_func.sdc,flow/$(DESIGN_NAME)/pins_reva.txt))
 $(eval $(call view_rules,revb,$(REVB_DIR),constraints/$(DESIGN_NAME)_revb_func.sdc,eco/pins_revb.txt))
 
 views: views-reva views-revb
 views-check: $(RESULTS_DIR)/reports/views_check.rpt $(REVB_DIR)/reports/views_check.rpt
+else
+$(eval $(call view_rules,level,$(RESULTS_DIR),$(firstword $(FUNC_SDC)),$(VIEW_PIN_ORDER)))
+
+views: views-level
+views-check: $(RESULTS_DIR)/reports/views_check.rpt
+endif
