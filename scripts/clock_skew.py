@@ -20,6 +20,13 @@ SRAMS = ("RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist")
 SRAM_INSTANCES = 10
 
 
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        return None
+
+
 def fail(message):
     print(f"clock skew: FAIL: {message}")
     sys.exit(1)
@@ -38,7 +45,11 @@ def main():
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=1800.0, help="seconds a corner")
+    parser.add_argument("--sram-before-r2", action="store_true",
+                        help="fail if an SRAM clock arrives after the mean of its R2 registers at slow")
     args = parser.parse_args()
+    if args.sram_before_r2 and "slow" not in args.corners:
+        fail("--sram-before-r2 needs the slow corner")
 
     def_file = Path(args.def_file).absolute()
     sdc = Path(args.sdc).absolute()
@@ -57,6 +68,8 @@ def main():
 
     worst = None
     failures = []
+    r2_sets = None
+    worst_order = None
     for corner in args.corners:
         libs = [pdk / f"sg13g2_stdcell/lib/sg13g2_stdcell_{CORNERS[corner]}.lib",
                 *(pdk / f"sg13g2_sram/lib/{sram}_{SRAM_CORNERS[corner]}.lib" for sram in SRAMS)]
@@ -109,8 +122,77 @@ def main():
         if worst is None or skew > worst[1]:
             worst = (corner, skew)
 
+        # SRAM clock against its R2 registers
+        r2_lines = [line for line in text.splitlines() if line.startswith("SKEW_R2")]
+        rows = {}
+        for match in re.finditer(r"^SKEW_R2_SRAM (\S+) (\S+) registers (\d+) buffers (\d+) inverters (\d+) "
+                                 r"outputs (\d+) unmatched (\d+)$", text, re.M):
+            count, buffers, inverters, outputs, unmatched = map(int, match.group(3, 4, 5, 6, 7))
+            rows[match.group(1)] = {"arrival": match.group(2), "count": count, "buffers": buffers,
+                                    "inverters": inverters, "outputs": outputs, "unmatched": unmatched,
+                                    "registers": {}}
+        registers_parsed = 0
+        for match in re.finditer(r"^SKEW_R2 (\S+) (\S+) (\S+)$", text, re.M):
+            if match.group(1) not in rows:
+                fail(f"{corner}: R2 register {match.group(2)} of unknown SRAM {match.group(1)}, log in {log}")
+            rows[match.group(1)]["registers"][match.group(2)] = match.group(3)
+            registers_parsed += 1
+        if len(rows) + registers_parsed != len(r2_lines):
+            fail(f"{corner}: unparsed R2 lines in {log}")
+        if len(rows) != SRAM_INSTANCES:
+            failures.append(f"{corner}: R2 search ran for {len(rows)} of {SRAM_INSTANCES} SRAMs")
+
+        print(f"clock skew: {corner}: SRAM clock against the mean of its R2 registers' clocks (ns)")
+        print(f"clock skew: {corner}:   {'SRAM clock pin':<36} {'A_CLK':>6} {'mean':>6} {'min':>6} {'max':>6} "
+              f"{'A_CLK-mean':>10} {'R2':>4} {'bits':>4} {'unmatched':>9} {'buffers':>7} {'inverters':>9}  R2 buses")
+        sets = {}
+        for sram, row in sorted(rows.items()):
+            registers = row["registers"]
+            sets[sram] = set(registers)
+            if len(registers) != row["count"]:
+                fail(f"{corner}: {sram}: {row['count']} R2 registers announced, {len(registers)} listed in {log}")
+            if row["unmatched"]:
+                failures.append(f"{corner}: {sram}: {row['unmatched']} of {row['outputs']} read data pins "
+                                f"reach no R2 register")
+            if not registers:
+                failures.append(f"{corner}: {sram}: no R2 register found")
+                print(f"clock skew: {corner}:   {sram:<36} no R2 register found")
+                continue
+            arrival = number(row["arrival"])
+            arrivals = [number(value) for value in registers.values()]
+            missing = arrivals.count(None) + (arrival is None)
+            if missing:
+                failures.append(f"{corner}: {sram}: {missing} of its {len(arrivals) + 1} clock pins "
+                                f"(A_CLK and R2) without an arrival")
+                print(f"clock skew: {corner}:   {sram:<36} {missing} clock pins without an arrival")
+                continue
+            mean = sum(arrivals) / len(arrivals)
+            difference = arrival - mean
+            buses = {}
+            for name in registers:
+                bus = re.sub(r"\[\d+\](\$.*)?$", "", name.replace("\\", ""))
+                buses[bus] = buses.get(bus, 0) + 1
+            names = ", ".join(f"{bus} ({count})" for bus, count in sorted(buses.items()))
+            print(f"clock skew: {corner}:   {sram:<36} {arrival:6.3f} {mean:6.3f} {min(arrivals):6.3f} "
+                  f"{max(arrivals):6.3f} {difference:10.3f} {len(registers):4d} {row['outputs']:4d} "
+                  f"{row['unmatched']:9d} {row['buffers']:7d} {row['inverters']:9d}  {names}"
+                  f"{'  LATE' if difference > 0 else ''}")
+            if corner == "slow":
+                if worst_order is None or difference > worst_order[1]:
+                    worst_order = (sram, difference)
+                if args.sram_before_r2 and difference > 0:
+                    failures.append(f"slow: {sram} arrives {difference:.3f} ns after the mean of its R2 registers")
+
+        # The netlist is one for all corners, so are the R2 sets.
+        if r2_sets is not None and sets != r2_sets:
+            failures.append(f"{corner}: R2 registers differ from the first corner's")
+        r2_sets = sets
+
     if failures:
         fail("; ".join(failures))
+    if args.sram_before_r2:
+        print(f"clock skew: slow: every SRAM clock at or before the mean of its R2 registers, "
+              f"largest A_CLK-mean {worst_order[1]:.3f} ns at {worst_order[0]}")
     print(f"clock skew: PASS, worst skew {worst[1]:.3f} ns at {worst[0]} within {args.limit:.3f} ns")
 
 
