@@ -33,6 +33,22 @@ report_stage_timing 4_cts_tree
 # PORT BUFFERS
 # Every switching port gets its own buffer, so that no port meets logic or a long wire
 # directly; the pixel valid input once reached the rank 0 clock gates with a 3.3 ns edge.
+# Placement may already have put a buffer of its own at an input, which buffer_ports then
+# leaves, and which later repair may remove, so that the port meets logic again. A level with
+# FRESH_PORT_BUFFERS set removes those first.
+if {[info exists ::env(FRESH_PORT_BUFFERS)] && $::env(FRESH_PORT_BUFFERS) ne ""} {
+  set placed_port_buffers {}
+  foreach port [all_inputs -no_clocks] {
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [get_property [get_cells -of_objects $loads] ref_name]]} {
+      lappend placed_port_buffers [get_full_name [get_cells -of_objects $loads]]
+    }
+  }
+  utl::report "Buffers placed at input ports, removed before buffer_ports: [llength $placed_port_buffers]"
+  if {[llength $placed_port_buffers] > 0} {
+    remove_buffers {*}$placed_port_buffers
+  }
+}
 buffer_ports
 
 # REPAIR AT BOTH CORNERS

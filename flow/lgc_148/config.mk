@@ -28,6 +28,11 @@ export R2_STRIP_DEPTH   := 15
 export PIX_VALID_ROOT   := sg13g2_buf_8
 export PIX_VALID_BRANCH := sg13g2_buf_4
 
+# CLOCK TREE AND REPAIR
+# Input ports get fresh buffers after the tree, since the placer's own buffers there can be
+# removed by repair and leave a port on logic.
+export FRESH_PORT_BUFFERS := 1
+
 # CHECKS AND VIEWS
 # The grade's skew check also holds each SRAM's clock pin to its read registers' mean arrival.
 CLOCK_SKEW_ARGS := --sdc constraints/lgc_148_func.sdc --sram-before-r2
