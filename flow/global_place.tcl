@@ -46,12 +46,6 @@ foreach area $open_areas {
 # FIRST PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -skip_routability
 
-# GROUPS
-# A level may hold groups of cells to compact boxes around where the first placement put them.
-if {[info exists ::env(PLACEMENT_GROUPS_TCL)] && $::env(PLACEMENT_GROUPS_TCL) ne ""} {
-  source $::env(PLACEMENT_GROUPS_TCL)
-}
-
 # SCAN CHAINS
 stitch_scan_chains $::env(REPORTS_DIR)/scan_chains.rpt
 
