@@ -75,7 +75,9 @@ proc report_stage_timing {stage} {
 
 # WORST PATH BY CLASS
 # The worst setup path of each class that the grade's budgets name, for judging a floorplan
-# at placement and global route. scripts/path_classes.py reads the report.
+# at placement and global route. scripts/path_classes.py reads the report. Only a level with
+# REPORT_PATH_CLASSES set writes it, since the extra timing updates change the repairs of a
+# released level's run.
 proc report_path_class {channel name args} {
   puts $channel "### $name"
   with_output_to_variable text [list report_checks -path_delay max {*}$args -format full -fields {slew cap fanout} -digits 3]
@@ -83,6 +85,12 @@ proc report_path_class {channel name args} {
 }
 
 proc report_path_classes {stage} {
+  if {![info exists ::env(REPORT_PATH_CLASSES)] || $::env(REPORT_PATH_CLASSES) eq ""} {
+    return
+  }
+  if {[string match *global* $stage]} {
+    estimate_parasitics -global_routing
+  }
   set channel [open $::env(REPORTS_DIR)/${stage}_classes.rpt w]
   set srams {}
   foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {

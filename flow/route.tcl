@@ -50,7 +50,6 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
 report_path_classes 5_route_global
 
 # ANTENNAS ON GLOBAL ROUTES

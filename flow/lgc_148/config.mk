@@ -13,6 +13,10 @@ export DIE_SIZE   := 1909.44 1270.08
 export PIN_ORDER  := $(CURDIR)/flow/lgc/pins_reva.txt $(CURDIR)/eco/pins_revb.txt
 export PIN_POSITIONS := $(CURDIR)/eco/pins_revb_positions.txt
 
+# REPORTS
+# The worst path of each budget class at placement, after the tree, at global route and routed.
+export REPORT_PATH_CLASSES := 1
+
 # PLACEMENT
 # Every tied input gets its own tie cell, since the 1.0 ns slew limit reaches tie nets too.
 export TIE_SEPARATION := 1
@@ -32,6 +36,9 @@ export PIX_VALID_BRANCH := sg13g2_buf_4
 # Input ports get fresh buffers after the tree, since the placer's own buffers there can be
 # removed by repair and leave a port on logic.
 export FRESH_PORT_BUFFERS := 1
+# Each SRAM's clock pin is moved up the tree until it arrives 0.1 ns ahead of the mean
+# arrival at its read registers at the slow corner.
+export SRAM_CLOCK_LEAD := 0.1
 
 # CHECKS AND VIEWS
 # The grade's skew check also holds each SRAM's clock pin to its read registers' mean arrival.
