@@ -174,6 +174,12 @@ if {"pix_valid" in $plan} {
   }
   [$root findITerm A] connect $pin_net
   [$root findITerm X] connect $root_net
+
+  # The tree stays as built: repair would otherwise take the root for a plain port buffer and
+  # remove it, and merge the branches.
+  foreach buffer [concat [list $root] [lmap branch [dict keys $branches] {$block findInst pix_valid_$branch}]] {
+    $buffer setDoNotTouch 1
+  }
 }
 
 close $report
