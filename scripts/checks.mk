@@ -63,3 +63,29 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: scan-shift four-state clock-skew topmetal2 check-power-sources"
+
+# SRAM PIN SLEW
+# The worst edge at an SRAM pin at each corner, read from the sign-off run's netlist and
+# parasitics, for the release record. Sign-off's electrical check judges it.
+SLEW_SIGNOFF  ?= build/signoff/$(LEVEL)
+SLEW_KIT_LIB  := $(CHECK_KIT)/sg13g2_sram/lib
+SLEW_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell
+SLEW_LIBS_slow := $(SLEW_CELL_LIB)_slow_1p08V_125C.lib $(foreach sram,$(COEF_SRAM) $(INTERP_SRAM),$(SLEW_KIT_LIB)/$(sram)_slow_1p08V_125C.lib)
+SLEW_LIBS_typ  := $(SLEW_CELL_LIB)_typ_1p20V_25C.lib $(foreach sram,$(COEF_SRAM) $(INTERP_SRAM),$(SLEW_KIT_LIB)/$(sram)_typ_1p20V_25C.lib)
+SLEW_LIBS_fast := $(SLEW_CELL_LIB)_fast_1p32V_m40C.lib $(foreach sram,$(COEF_SRAM) $(INTERP_SRAM),$(SLEW_KIT_LIB)/$(sram)_fast_1p32V_m55C.lib)
+SLEW_SPEF_slow := slow_1p08V_125C
+SLEW_SPEF_typ  := typ_1p20V_25C
+SLEW_SPEF_fast := fast_1p32V_m40C
+
+.PHONY: sram-pin-slew
+sram-pin-slew:
+	@mkdir -p $(CHECK_DIR)
+	set -e; for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(SLEW_LIBS_slow)"; spef=$(SLEW_SPEF_slow);; \
+	    typ) libs="$(SLEW_LIBS_typ)"; spef=$(SLEW_SPEF_typ);; fast) libs="$(SLEW_LIBS_fast)"; spef=$(SLEW_SPEF_fast);; esac; \
+	  SLEW_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" SLEW_LIBS="$$libs" SLEW_CORNER=$$corner \
+	  SLEW_NETLIST=$(SLEW_SIGNOFF)/layout/final.v SLEW_SPEF=$(SLEW_SIGNOFF)/parasitics/$$spef.spef \
+	  SLEW_SDC=$(firstword $(FUNC_SDC)) $(CHECK_OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) flow/sram_slew.tcl \
+	    > $(CHECK_DIR)/sram_slew_$$corner.log 2>&1 || { tail -n 5 $(CHECK_DIR)/sram_slew_$$corner.log; exit 1; }; \
+	  grep '^SRAM_SLEW' $(CHECK_DIR)/sram_slew_$$corner.log; \
+	done

@@ -3,10 +3,14 @@
 include = ["signoff/lgc_148.limits.toml", "signoff/lgc.power.toml"]
 design = "designs/lgc_148.json"
 
+# A trial layout in another folder is judged with -D build=FOLDER.
+[vars]
+build = "build/lgc_148"
+
 [files]
-synth = "build/lgc_148/synth/lgc.v"
-def = "build/lgc_148/final.def"
-gds = "build/lgc_148/final.gds"
+synth = "$build/synth/lgc.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]

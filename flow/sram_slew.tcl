@@ -1,0 +1,46 @@
+# SRAM PIN SLEW
+# The worst edge at any SRAM input pin in one corner, on the sign-off netlist and its
+# extracted parasitics, beside the smallest pin limit of the SRAM's Liberty.
+foreach lef $::env(SLEW_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(SLEW_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(SLEW_NETLIST)
+link_design $::env(DESIGN_NAME)
+set ::clock_tree_built 1
+read_sdc $::env(SLEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SLEW_SPEF)
+
+set limit ""
+foreach lib $::env(SLEW_LIBS) {
+  if {![string match *RM_IHPSG13_* $lib]} {
+    continue
+  }
+  set text [read [set channel [open $lib]]]
+  close $channel
+  foreach {- value} [regexp -all -inline {\n\s+max_transition\s*:\s*"?([0-9.]+)"?\s*;} $text] {
+    if {$limit eq "" || $value < $limit} {
+      set limit $value
+    }
+  }
+}
+
+set worst ""
+set worst_slew -1
+set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+foreach pin $pins {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst [get_full_name $pin]
+  }
+}
+if {$worst eq "" || $limit eq ""} {
+  puts "SRAM_SLEW FAIL no SRAM pin or no Liberty limit found"
+  exit 1
+}
+puts [format "SRAM_SLEW %-6s worst %.3f ns at %s over %d pins, Liberty pin limit %.3f ns, %s" \
+  $::env(SLEW_CORNER) $worst_slew $worst [llength $pins] $limit [expr {$worst_slew <= $limit ? "within" : "OVER"}]]
