@@ -58,16 +58,18 @@ gds: $(RESULTS_DIR)/final.gds $(REPORTS_DIR)/final.png
 final-image: $(REPORTS_DIR)/final.png
 
 # OpenROAD leaves cells out of a picture at this scale, so the final one is drawn from the
-# DEF's placements and the LEF sizes. doc/layout.png is the same picture, kept with the documents.
+# DEF's placements and the LEF sizes. LAYOUT_PICTURE is the same picture, kept with the documents.
 LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_image.py --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
 $(REPORTS_DIR)/final.png: $(RESULTS_DIR)/final.def scripts/layout_image.py
 	$(LAYOUT_IMAGE) --def $< --output $@ > $(LOG_DIR)/final_image.log 2>&1
 
-.PHONY: layout-image
-layout-image: doc/layout.png
+LAYOUT_PICTURE ?= doc/layout.png
 
-doc/layout.png: $(RESULTS_DIR)/final.def scripts/layout_image.py
+.PHONY: layout-image
+layout-image: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(RESULTS_DIR)/final.def scripts/layout_image.py
 	$(LAYOUT_IMAGE) --def $< --output $@
 
 # OpenROAD cannot read this tool's databases, so the picture is drawn from the DEF.
