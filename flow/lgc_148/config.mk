@@ -44,3 +44,4 @@ export SRAM_CLOCK_LEAD := 0.1
 # The grade's skew check also holds each SRAM's clock pin to its read registers' mean arrival.
 CLOCK_SKEW_ARGS := --sdc constraints/lgc_148_func.sdc --sram-before-r2
 VIEW_PIN_ORDER  := $(CURDIR)/eco/pins_revb.txt
+LAYOUT_PICTURE  := doc/layout_148.png
