@@ -180,6 +180,7 @@ if {"pix_valid" in $plan} {
   foreach buffer [concat [list $root] [lmap branch [dict keys $branches] {$block findInst pix_valid_$branch}]] {
     $buffer setDoNotTouch 1
   }
+  global_connect
 }
 
 close $report
