@@ -89,3 +89,16 @@ sram-pin-slew:
 	    > $(CHECK_DIR)/sram_slew_$$corner.log 2>&1 || { tail -n 5 $(CHECK_DIR)/sram_slew_$$corner.log; exit 1; }; \
 	  grep '^SRAM_SLEW' $(CHECK_DIR)/sram_slew_$$corner.log; \
 	done
+
+# PATH CLASSES AT SIGN-OFF
+# The worst setup path of each budget class, timed on the sign-off run's netlist and slow
+# parasitics, for the run records.
+.PHONY: signoff-classes
+signoff-classes:
+	@mkdir -p $(CHECK_DIR)
+	SLEW_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" SLEW_LIBS="$(SLEW_LIBS_slow)" \
+	  SLEW_NETLIST=$(SLEW_SIGNOFF)/layout/final.v SLEW_SPEF=$(SLEW_SIGNOFF)/parasitics/$(SLEW_SPEF_slow).spef \
+	  SLEW_SDC=$(firstword $(FUNC_SDC)) REPORTS_DIR=$(CHECK_DIR) REPORT_PATH_CLASSES=1 \
+	  $(CHECK_OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) flow/signoff_classes.tcl > $(CHECK_DIR)/signoff_classes.log 2>&1 \
+	  || { tail -n 5 $(CHECK_DIR)/signoff_classes.log; exit 1; }
+	$(CHECK_PYTHON) scripts/path_classes.py $(CHECK_DIR)/signoff_slow_classes.rpt
