@@ -24,13 +24,19 @@ export TIE_SEPARATION := 1
 # PLACEMENT PLAN
 # Each word turns on one part of the grade's floorplan script: the drive register bank under
 # the north-east pins, the table controller's state registers beside the west-middle pins,
-# the read registers along each SRAM's pin edge, and the pix_valid buffer tree.
-export PLACEMENT_PLAN   := drive control pix_valid
+# each read register under its SRAM pin, and the pix_valid buffer tree.
+export PLACEMENT_PLAN   := drive control r2 pix_valid
 export DRIVE_BANK_DEPTH := 60
 export CONTROL_BOX      := 150 100
-export R2_STRIP_DEPTH   := 15
 export PIX_VALID_ROOT   := sg13g2_buf_8
 export PIX_VALID_BRANCH := sg13g2_buf_4
+
+# REPAIR MARGINS
+# Repair aims 0.3 ns above zero before routing and 0.25 ns on the routed wires. At the
+# released margins (0 and 0.05 ns) the plan's layouts kept a few long nets in the colour sums
+# and signed off at +0.17 to +0.19 ns.
+export SETUP_SLACK_MARGIN  := 0.3
+export ROUTED_SETUP_MARGIN := 0.25
 
 # CLOCK TREE AND REPAIR
 # Input ports get fresh buffers after the tree, since the placer's own buffers there can be

@@ -109,36 +109,55 @@ if {"control" in $plan} {
 }
 
 # READ REGISTERS AT THE SRAMS
-# Each SRAM's read registers (R2) sit in a strip along its pin edge, just outside the halo,
-# so that the read data's wires stay short. The SRAMs' pins are on their south edge, or on
-# the north edge when mirrored.
+# Each SRAM's read registers (R2) stand at its pin edge, just outside the halo, each under its
+# own read-data pin, in two rows since a scan flop is wider than the pin pitch. They are
+# fixed, so that neither the multipliers nor the read-back path pull them across the SRAM.
 if {"r2" in $plan} {
+  set rows_by_y [dict create]
+  foreach row [$block getRows] {
+    dict set rows_by_y [[$row getBBox] yMin] [$row getOrient]
+  }
+  set row_step [expr {round($row_height * $dbu)}]
+  set row_base [[$block getCoreArea] yMin]
   foreach inst $macros {
-    set read_registers {}
-    foreach iterm [$inst getITerms] {
-      if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        foreach load [loads_through_buffers [$iterm getNet]] {
-          if {[is_register $load]} {
-            lappend read_registers $load
-          }
-        }
-      }
-    }
-    if {[llength $read_registers] == 0} {
-      utl::error FLW 21 "SRAM [$inst getName] has no read register"
-    }
     set box [$inst getBBox]
-    set left [expr {[$box xMin] / double($dbu)}]
-    set right [expr {[$box xMax] / double($dbu)}]
-    if {[$inst getOrient] eq "R0"} {
-      set top [expr {[$box yMin] / double($dbu) - $halo}]
-      set strip [list $left [expr {$top - $::env(R2_STRIP_DEPTH)}] $right $top]
+    set faces_south [expr {[$inst getOrient] eq "R0"}]
+    if {$faces_south} {
+      set edge [expr {[$box yMin] - [um $halo]}]
+      set first_row [expr {$row_base + (($edge - $row_base) / $row_step - 1) * $row_step}]
+      set row_offset [expr {-$row_step}]
     } else {
-      set bottom [expr {[$box yMax] / double($dbu) + $halo}]
-      set strip [list $left $bottom $right [expr {$bottom + $::env(R2_STRIP_DEPTH)}]]
+      set edge [expr {[$box yMax] + [um $halo]}]
+      set first_row [expr {$row_base + (($edge - $row_base + $row_step - 1) / $row_step) * $row_step}]
+      set row_offset $row_step
     }
-    set name [string map {. _ [ _ ] {}} [string map {\\ {}} [$inst getName]]]
-    plan_region read_$name $strip [lsort -unique $read_registers]
+    set placed 0
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set registers [lmap load [loads_through_buffers [$iterm getNet]] {expr {[is_register $load] ? $load : [continue]}}]
+      if {[llength $registers] == 0} {
+        continue
+      }
+      if {[llength $registers] > 1} {
+        utl::error FLW 21 "[$inst getName] A_DOUT\[$bit\] reaches [llength $registers] registers"
+      }
+      set register [lindex $registers 0]
+      set pin_box [$iterm getBBox]
+      set width [[$register getMaster] getWidth]
+      set site [um $site_width]
+      set x [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2) / $site * $site}]
+      set y [expr {$first_row + ($bit % 2) * $row_offset}]
+      if {![dict exists $rows_by_y $y]} {
+        utl::error FLW 22 "No row at y [expr {$y / double($dbu)}] for [$register getName]"
+      }
+      $register setOrient [dict get $rows_by_y $y]
+      $register setLocation $x $y
+      $register setPlacementStatus FIRM
+      incr placed
+    }
+    puts $report [format "read registers of %-32s %3d fixed under their pins" [$inst getName] $placed]
   }
 }
 
