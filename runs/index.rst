@@ -117,3 +117,22 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 584,006 (A), 585,024 (B)
      - `release-1.0 <release-1.0.rst>`_
+   * - place-148-1
+     - grade, placement and global route, then sign-off timing of six
+       floorplans
+     - +0.513 (SRAM read, placement); +0.532 to +0.613 at sign-off
+     - 0
+     - not judged
+     - 3 to 20
+     - 0
+     - 524,320 at the start, scan flops in
+     - `place-148-1 <place-148-1.rst>`_
+   * - signoff-148
+     - grade, GDS, SIGNOFF PASS
+     - +0.613 (func, slow)
+     - 0
+     - +0.099 (fast)
+     - 20
+     - 0
+     - 616,344
+     - `signoff-148 <signoff-148.rst>`_
