@@ -309,3 +309,66 @@ states what is built. Row 18 above came from the same review.
      - ``doc/layout_revb.png`` with the drive pins on the north edge, drawn
        by the ECO's make rules.
      - The integration notes
+
+Speed grade review
+------------------
+
+The plan's section on the 148.5 MHz grade and the grade's limits were reviewed
+with cases worked through the grade in operation, at mode changes and against
+its budgets. Five findings were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - The floorplan sized the die from the scan-inserted cell area at 56%.
+       Synthesis at 6.734 ns upsizes the arithmetic, and 1.6% more cell area
+       gives a 1,915.68 x 1,273.86 um die, which no longer fits the second
+       stepping's slot and moves every pin.
+     - high
+     - The grade's die is fixed at the released 1,909.44 x 1,270.08 um
+       (``DIE_SIZE``), with a goal of at most 2,425,200 um2; the starting
+       utilization is what that gives, at most 57%.
+     - The grade's floorplan report and ``make grade-check-floorplan`` in CI
+       (die, 57%, every pin against revision B's), and the die area goal at
+       sign-off
+   * - 28
+     - An RTL change for the grade would have rebuilt revisions A and B, so
+       neither delivered GDS could be rebuilt from the repository.
+     - high
+     - A change for the grade would be a patch that make applies to a copy
+       for that level alone. None was needed; the released RTL, revisions A
+       and B and their results stay as released.
+     - ``make signoff`` at release 1.1: revisions A and B pass with every
+       figure within 2% of the record (runs/release-1.1.rst)
+   * - 29
+     - The grade's limits allowed 68,000 cells against the released 64,000.
+     - low
+     - Set to 64,000, twice the estimate, as for the released levels.
+     - The size check at the grade's sign-off
+   * - 30
+     - The SRAM read budget took about 0.1 ns of setup for R2, but R2 is a
+       scan flop with 0.30 to 0.34 ns of setup at slow, so 0.47 to 0.91 ns
+       remain for wire, skew and derate, and 0.16 ns with the release's skew
+       against the path.
+     - high
+     - Budget corrected in the plan. Each SRAM's clock pin must arrive no
+       later than the mean arrival at its read registers at the slow corner;
+       the grade's tree step puts it 0.1 ns ahead, and the read registers
+       stand under their pins.
+     - run place-148-1 (SRAM read paths by lane and memory), and the grade's
+       own skew check with ``--sram-before-r2``
+   * - 31
+     - The plan called the 1.0 ns slew limit the SRAM Liberty's default, but
+       each SRAM pin has its own limit (0.595, 0.476 and 0.38 ns), and a
+       delay cell that closes SRAM hold can meet 1.0 ns and still fail it.
+     - medium
+     - The plan states both limits and the reason for 1.0 ns.
+     - Sign-off's electrical check at every corner, with the worst SRAM pin
+       slew in runs/release-1.1.rst

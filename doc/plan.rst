@@ -450,3 +450,124 @@ rebuffers their nets, and adds, resizes or moves at most 4% of the
 standard-cell instances. Revision A already places the drive registers under
 the future pins and keeps the north-east corridor clear, so the change fits
 in that budget.
+
+Speed grade 148.5 MHz
+---------------------
+
+Level ``lgc_148`` is the released RTL laid out afresh at a 6.734 ns pixel
+clock. At two pixels a cycle, 148.5 MHz carries 297 Mpixel/s, the standard
+1920 x 1080, 120 Hz timing of 2200 x 1125 total, so the controller needs no
+reduced blanking. Its vertical blanking of 45 lines lasts 333 us, and a full
+table load (285 us or less, since the faster pixel clock only shortens the
+handshake) fits in it.
+
+What stays is the RTL with its latency of 11 cycles, ``apb_clk``, the shift
+clock, uncertainty and derates, the ten SRAMs, revision B's pins and budgets
+of 3.27 ns, and the released die of 1,909.44 x 1,270.08 um. The die is fixed
+for the grade so that it fits the second stepping's slot, and the starting
+utilization is what it gives: 56.10% after synthesis at the new period, which
+adds 2,307 um2 (0.2%) of cells to the release.
+
+Every net must stay within a 1.0 ns edge at every corner, because one gate of
+the release reached 2.05 ns. The SRAM pins keep their own tighter Liberty
+limits (0.595 ns slow, 0.476 ns typical, 0.38 ns fast), which bind their
+address, write-data and clock nets. The limit also reaches tie nets, which the
+timer takes as constant and reports no edge on. The placer had buffered them
+into chains of up to twelve inverters, and 42 reset pins of unreset registers
+came out at up to 1.42 ns. The grade therefore removes those chains at placement and
+ties each of the 5,146 tied inputs to a tie cell of its own beside it, with
+1,086 buffers and inverters fewer.
+
+Budgets at 6.734 ns, slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 7.272 ns (release)
+     - budget at 6.734 ns
+     - what holds it
+     - signed off (run signoff-148)
+   * - SRAM read into R2
+     - +0.674 ns worst
+     - 5.3 to 5.7 ns access with derate and 0.30 to 0.34 ns of scan-flop
+       setup leave 0.47 to 0.91 ns for wire, skew and the clock's derate
+     - each SRAM's clock pin 0.1 ns ahead of the mean arrival at its read
+       registers, set in the clock tree step, and the read registers fixed
+       under their pins
+     - +0.613 ns
+   * - cross-correction R2 to R3, and the colour sums R3 to R4
+     - +0.376 ns, 1.72 ns of it one over-slewed ``nand2_1``
+     - about -0.16 ns behind that gate without slew repair
+     - the 1.0 ns slew limit, synthesis at the new period and a repair
+       margin of 0.3 ns
+     - +0.989 ns, colour sums +0.796 ns
+   * - ``pix_valid`` to the table controller and the first clock gates
+     - +0.358 ns at 3.27 ns outside
+     - about -0.18 ns if nothing moves
+     - controller state registers beside the west-middle pins, and a
+       buffer tree on ``pix_valid``
+     - +1.512 ns
+   * - drive register to the north pins
+     - +2.04 ns
+     - about +1.5 ns
+     - drive register bank under the north-east pins
+     - +2.086 ns
+   * - crossing bounds
+     - 7.272 ns
+     - 6.734 ns
+     - derived from the period in the constraints
+     - +4.167 ns
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps revision A's SRAM columns, channels, power grid and every pin
+but the drive pins, which stand where revision B put them. Its floorplan
+script (``flow/lgc_148/floorplan.tcl``) then finds by query and places:
+
+- the 99 drive registers, the drivers of the ``drv_*`` ports, in a 60 um band
+  under the north-east pins. Revision A leaves them in its east corridor near
+  their lanes, beside its east-edge pins;
+- the table controller's 24 state registers in a 150 x 100 um box beside the
+  west-middle pixel pins, where ``pix_valid`` enters. The breakpoint
+  registers and the held command and read words stay free, since their loads
+  are in the lanes and at the SRAMs;
+- a buffer tree on ``pix_valid``: a root buffer at the pin drives one branch
+  for each lane's first clock gate and one for the controller and flag pipe,
+  so the long wires to the lanes do not load the controller's path;
+- each SRAM read register (R2) fixed under its own read-data pin, just
+  outside the halo, in two rows because a scan flop (16.8 um) is wider than
+  the pin pitch (11.2 um). Revision A leaves them to the placer, which kept
+  them within a few tens of um; in the grade the controller's box drew some
+  across their SRAM toward the read-back logic.
+
+The multipliers stay with the placer, which keeps each one's cells within 68
+to 290 um. Placement clusters and fixed tiles for them were tried and lost up
+to 4.4 ns or failed to legalize (run place-148-1).
+
+Repair aims 0.3 ns above zero before routing and 0.25 ns on the routed wires,
+against 0 and 0.05 ns in revision A. The flow's estimates read the colour
+sums about 0.1 ns worse than sign-off does, and at the released margins the
+grade's layouts left a few long nets there and signed off at +0.17 to
++0.19 ns. With the larger margins the grade signs off at +0.61 ns, above the
++0.53 ns of revision A's floorplan on the same die, with ``pix_valid`` and the
+drive outputs at +1.5 and +2.1 ns against +0.7 and +0.8 ns.
+
+Clock tree and repair of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps revision A's clock trunk and tree settings. After the tree is
+built, each SRAM's clock pin is moved up the tree, one buffer at a time, until
+it arrives at least 0.1 ns before the mean arrival at its read registers at
+the slow corner. The read path gains what the pin gains. The SRAM's address
+and write-data paths lose the same, but they have several nanoseconds to
+spare, and their hold only gains. Seven of the ten pins move one level, and
+the skew over all ``pix_clk`` sinks rises to 0.36 ns at slow, within the 0.6
+ns limit.
+
+Input ports get their buffers from ``buffer_ports`` only after the buffers
+that the placer put there are removed, since repair may later remove a
+placer's buffer and leave the port on logic. The ``pix_valid`` tree is kept
+as built.

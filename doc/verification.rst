@@ -49,6 +49,10 @@ seeds. All ten runs take about 3 s in Verilator and 14 s in the simulator.
      - random valid with line and frame starts; alignment of valid, flags and
        data, and held drive data while ``drv_valid`` is low
 
+The 148.5 MHz grade runs the same bench unchanged, at 6.734 ns through its own
+design description (``designs/lgc_148.json``). All ten runs pass there, and
+``workload`` gives 297.00 Mpixel/s and a latency of 11 cycles.
+
 Every run also counts the wait states of each ``BP``, ``TEMP_BIN``, table half
 1 and table read access that starts with both clocks running, both resets
 released and the link known up (from a ``STATUS`` read), and fails with an
@@ -85,19 +89,29 @@ Own checks
      - no control output unknown after minimum-length resets, RTL and netlist
      - the valid pipe without its reset, in the RTL and in the netlist
    * - ``clock_skew.py``
-     - pix_clk skew within 0.6 ns at slow, typical and fast
-     - one leaf buffer's input moved to the clock root (1.698 ns at slow)
+     - pix_clk skew within 0.6 ns at slow, typical and fast; for the grade
+       (``--sram-before-r2``) also each SRAM's clock pin no later than the
+       mean arrival at its 48 or 60 read registers at slow
+     - one leaf buffer's input moved to the clock root (1.698 ns at slow);
+       0.1 ns added on the clock net of lane 0's coefficient bank A, which
+       then arrived 0.031 ns after its read registers' mean
    * - ``check_topmetal2.py``
      - no shape on TopMetal2
      - one TopMetal2 box added to a copy of the GDS
    * - ``check_floorplan.py``
      - utilization, keep-outs, pin sides, macro orientation, region density,
-       chains and layers on the placed design
-     - a copy of the placed DEF with one macro turned
+       chains and layers on the placed design; for the grade the fixed die,
+       at most 57% utilization and every pin at revision B's position
+       (``eco/pins_revb_positions.txt``, written by ``make pin-positions``)
+     - a copy of the placed DEF with one macro turned; for the grade one pin
+       moved by 0.48 um, a die 3.78 um taller in the reference, a core
+       without its top rows (58.77%) and a damaged reference file
    * - ``flow/check_stage.tcl``
      - constraints complete, macros legal, supplies connected on the placed
        stage
-     - a constraint naming a missing port, and a macro moved onto another
+     - a constraint naming a missing port, and a macro moved onto another;
+       in CI it also caught the grade's four ``pix_valid`` tree buffers
+       without supplies
    * - equivalence (``make equiv``)
      - the netlist equals the RTL
      - one gate of a netlist copy changed from NAND to NOR
@@ -117,3 +131,12 @@ Own checks
      - lists the worst setup and hold paths from the sign-off reports for
        the run records
      - a missing report and a report without paths
+   * - ``path_classes.py`` (``make signoff-classes``, and the layout flow's
+       class reports)
+     - lists the worst setup path of each budget class for the run records
+     - a report whose sections held no path
+   * - ``flow/sram_slew.tcl`` (``make sram-pin-slew``)
+     - lists the worst edge at any SRAM pin at each corner beside the
+       Liberty's pin limit, for the release record
+     - a missing sign-off netlist; it also stops when it finds no SRAM pin
+       or no limit
