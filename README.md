@@ -6,33 +6,43 @@ linear RGB pixels and returns, eleven cycles later, a 12-bit PWM duty and a
 4-bit current step per subpixel, chosen from measured curves through a 3x3
 cross-correction, a breakpoint search and an interpolation. Tables and
 breakpoints are loaded over APB4. The block is one flat level in IHP SG13G2
-with ten SRAMs, at 137.5 MHz.
+with ten SRAMs, at 137.5 MHz, and in a 148.5 MHz grade (level `lgc_148`) that
+takes the standard 2200 x 1125 timing at 120 Hz.
 
 ![revision A layout: SRAMs grey, lane 0 blue, lane 1 green, control purple, clock tree red](doc/layout.png)
 
 ## Status
 
-**Release 1.0 is signed off.** A clean clone of commit 9b8a564, built from
-an empty folder with `make signoff SIGNOFF_FLAGS=--release`, gave SIGNOFF
-PASS with the release bars on both revisions (revision A 30 checks, revision B
-31 with the frozen check), the own checks passed on both, and every main
-figure lay within 2% of `runs/signoff.csv`, in 14 minutes
-([release-1.0](runs/release-1.0.rst)). The figures below come from that run.
+**Release 1.0 is signed off** (revisions A and B, run
+[release-1.0](runs/release-1.0.rst)), and **the 148.5 MHz grade signs off**:
+SIGNOFF PASS on `lgc_148` with 29 checks (run [signoff-148](runs/signoff-148.rst)),
+own checks passed. Release 1.1, the three levels from a clean clone with the
+release bars, is the next run.
 
-- **RTL freeze** is at commit 87e7d2e; the release changed no RTL.
+- **RTL freeze** is at commit 87e7d2e; the grade changed no RTL.
 - **Revision A** has its drive pins on the upper half of the east edge
-  (`flow/lgc/pins_reva.txt`) and 2.55 ns pixel budgets.
+  (`flow/lgc/pins_reva.txt`) and 2.55 ns pixel budgets. It rebuilds to the
+  same layout as release 1.0.
 - **Revision B** is the scripted I/O ECO in `eco/`: the 99 drive pins move to
   the east half of the north edge in bus order (`eco/pins_revb.txt`,
   [revb-pin-order](runs/revb-pin-order.rst)), and the pixel budgets tighten
   to 3.27 ns. It adds 84 cells, resizes 71 and moves 68 of 41,172 (0.54%,
   against 4%).
-- `make views` writes the hand-off views of both revisions and reads them
-  back; the integration notes list them.
+- **The 148.5 MHz grade** (`signoff/lgc_148.toml`, `flow/lgc_148/`) is a
+  fresh layout of the same RTL at 6.734 ns on the released die with revision
+  B's pins. Its floorplan puts the drive registers under the north-east pins,
+  the table controller beside the west-middle pins with a buffer tree on
+  `pix_valid`, and each SRAM read register under its pin
+  ([place-148-1](runs/place-148-1.rst), [signoff-148](runs/signoff-148.rst)).
+- `make views` writes the hand-off views of both revisions and `make
+  grade-views` those of the grade, each read back; the integration notes list
+  them.
 - CI (`.ci/run`, which runs `make test`) passed from a clean clone of
-  9b8a564 with an empty `HOME` in 2 minutes 22 seconds.
+  be8bf11 with an empty `HOME` in 5 minutes 10 seconds, beside a sign-off run.
 
 ## Targets and results
+
+Revisions A and B, from run release-1.0 (the same layouts rebuild today):
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
@@ -53,6 +63,24 @@ figure lay within 2% of `runs/signoff.csv`, in 14 minutes
 | DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30 and 17 of 20 | same RTL |
 
+The grade, level `lgc_148`, from run signoff-148:
+
+| target | specification of the grade | `lgc_148` |
+|---|---|---|
+| pixel clock, setup at slow / typ / fast | 148.5 MHz (6.734 ns), 5% OCV, 220 ps | +0.613 / +2.159 / +2.509 ns |
+| hold at slow / typ / fast | >= 0 | +0.356 / +0.209 / +0.099 ns |
+| scan shift setup / hold | >= 0 | +4.705 / +0.099 ns |
+| pixel and drive budgets, APB | 3.27 ns outside, 9 ns | met; `pix_valid` +1.512 ns, drive outputs +2.086 ns at slow |
+| every net's edge | <= 1.0 ns; SRAM pins 0.595 / 0.476 / 0.38 ns | met; worst SRAM pin 0.356 / 0.218 / 0.142 ns at slow / typ / fast |
+| throughput, latency | >= 297 Mpixel/s, <= 11 cycles | 297.00 Mpixel/s, 11 cycles (bench at 6.734 ns) |
+| cells | ceiling 64,000 | 34,298 after synthesis |
+| die, starting utilization | released die, at most 2,425,200 um2; at most 57% | 1,909.44 x 1,270.08 um (2,425,142 um2); 56.10% |
+| pins | revision B's | every pin at revision B's position (floorplan check) |
+| pixel-clock skew, every corner | <= 0.6 ns | 0.317 / 0.213 / 0.187 ns at slow / typ / fast (own script) |
+| SRAM clock against its read registers | no later than their mean at slow | every SRAM clock pin at least 0.076 ns before its read registers' mean (own script) |
+| static IR drop | <= 3% per rail | 0.038% VDD, 0.037% VSS at 46.0 mW |
+| DRC, LVS | clean, no waiver | 0 markers, clean |
+
 ## Known weaknesses
 
 - The block has 34,094 cells after synthesis at the smallest allowed
@@ -60,7 +88,7 @@ figure lay within 2% of `runs/signoff.csv`, in 14 minutes
   cross-correction multipliers and the interpolation multiply-adds take 6,870
   cells more than estimated, and fewer segments, a smaller control and the
   buffers left to the layout win back about 5,500 of them
-  ([synth-parts](runs/synth-parts.rst)).
+  ([synth-parts](runs/synth-parts.rst)). The grade has 34,298.
 - Four mutants survive the bench (run release-1.0), all in the APB slave.
   Two (the decode flops loaded or cleared while an access waits) show only
   with an APB master that breaks APB4, which the interface excludes. Two
@@ -75,24 +103,36 @@ figure lay within 2% of `runs/signoff.csv`, in 14 minutes
 - The table load time in the plan (285 us, against 793 us of vertical
   blanking) assumes that the blanking is all that 275 Mpixel/s leaves over
   the active area at 120 Hz; the specification gives no blanking interval.
+  The grade's standard timing gives 333 us.
 - Sign-off's comparison of the final netlist with the RTL proves all but 166
-  of 13,351 compare points; those 166 (carry-save product registers of the
-  cross-correction) rest on 64 random runs of 20,000 cycles.
+  of 13,351 compare points; those (carry-save product registers of the
+  cross-correction) rest on random runs of 20,000 cycles; in the grade 170
+  do.
 - The timing views leave out the exceptions that end on inner pins, and the
-  slow and fast SPEF are scaled from the typical extraction.
+  slow and fast SPEF are scaled from the typical extraction. The views' SDC
+  is Tcl that sets the pixel period in a variable.
 - IR drop assumes a top-level TopMetal2 grid at a 100 um pitch per rail that
   feeds every strap crossing; the top level's own drop is not included.
-- The first global route still reports 2 tracks of overflow, on edges with
-  free tracks; detailed routing ends with no violation.
+- The first global route still reports 2 tracks of overflow in revision A
+  and 20 tracks in the grade, on edges with free tracks; detailed routing
+  ends with no violation.
+- The grade's tree step puts each SRAM clock pin 0.1 ns ahead of its read
+  registers on placement estimates; after repair and routing the least lead
+  is 0.076 ns. The step has no margin of its own beyond that.
+- The grade ties each of its 5,146 tied inputs to a tie cell of its own,
+  because the layout tool reports no edge on a shared tie net; that costs
+  about 37,000 um2 of cells. The multipliers are left to the placer: clusters
+  and fixed tiles for them lost timing or failed to legalize.
 
 ## Using the repository
 
 | command | does |
 |---|---|
-| `make` | the whole flow to GDS, revision B's ECO, and the hand-off views of both revisions (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/` and `build/lgc_revb/views/`, each read back |
-| `make signoff` | rebuilds both revisions from RTL to GDS with their views, runs the sign-off command on both side by side, the own checks, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make test` | the test command, which CI runs: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout |
+| `make` | the whole flow to GDS for revision A and the grade, revision B's ECO, and the hand-off views of all three (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/`, `build/lgc_revb/views/` and `build/lgc_148/views/`, each read back |
+| `make signoff` | rebuilds the three levels from RTL to GDS with their views, runs the sign-off command on all three side by side, the own checks on each, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make test` | the test command, which CI runs, for revision A and for the grade: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout |
 | `make synth`, `make place` | synthesis, and the layout through detailed placement, into `build/lgc/` |
+| `make grade-TARGET` | any target for the 148.5 MHz grade, into `build/lgc_148/` (for example `make grade-place`, `make grade-gds`, `make grade-signoff-classes`) |
 | `make bench`, `make bench-verilator` | the bench runs in the simulator or in Verilator |
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
@@ -111,15 +151,22 @@ a bad input:
 - a four-state simulation of the RTL and the final netlist in which no control
   output is unknown after the resets (`make four-state`);
 - pixel-clock skew and insertion delay over every register and SRAM clock pin
-  at the slow, typical and fast corners, limit 0.6 ns (`make clock-skew`);
+  at the slow, typical and fast corners, limit 0.6 ns, and for the grade each
+  SRAM's clock pin against its read registers' mean arrival at slow (`make
+  clock-skew`);
 - no shape on TopMetal2 in the GDS (`make topmetal2`);
 - the IR-drop feed points equal their generated file and lie on straps of
   their nets in the routed layout (`make check-power-sources`; the file
   comparison alone runs in CI);
 - the floorplan and scan targets on the placed design: utilization,
-  keep-outs, pin sides, macro orientation, region density, chains and layers
+  keep-outs, pin sides, macro orientation, region density, chains and layers,
+  and for the grade its fixed die and every pin at revision B's position
   (`make check-floorplan`), and the placed stage's constraints, macros and
-  supplies (`make check-stage`), both in CI.
+  supplies (`make check-stage`), both in CI for revision A and the grade.
+
+`make sram-pin-slew` and `make signoff-classes` read the sign-off run's netlist
+and parasitics and list the worst SRAM pin edges and the worst path of each
+budget class for the run records; they judge nothing.
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 run. The constraints set no clock-path transition limit, so no clock-path slew
