@@ -136,3 +136,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 616,344
      - `signoff-148 <signoff-148.rst>`_
+   * - release-1.1
+     - three levels from a clean clone, SIGNOFF PASS with the release bars
+     - +0.376 (A), +0.358 (B), +0.613 (grade)
+     - 0
+     - +0.109 (A, B), +0.099 (grade), fast
+     - 2 (A), incremental (B), 20 (grade)
+     - 0
+     - 584,006 (A), 585,024 (B), 616,344 (grade)
+     - `release-1.1 <release-1.1.rst>`_

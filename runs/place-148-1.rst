@@ -46,9 +46,59 @@ First placement
      - +4.930 / +4.585
      - ``request_address`` / ``pixel_reset_sync`` clock to output
 
-The rows for all ten SRAMs are in ``reports/3_place_classes.rpt``. The SRAM's
-own clock to read data (5.4 to 5.6 ns at slow with the 5% late derate) is
-nearly the whole read path.
+The SRAM's own clock to read data (5.4 to 5.6 ns at slow with the 5% late
+derate) is nearly the whole read path. By lane and memory, at this first
+placement and in the signed-off layout (run signoff-148, where the last
+column is the own skew check's lead of the SRAM's clock pin over its read
+registers' mean at slow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - first placement (ns)
+     - signed off (ns)
+     - clock lead (ns)
+   * - lane 0 coefficient bank A
+     - +0.740
+     - +0.819
+     - 0.173
+   * - lane 0 coefficient bank B
+     - +0.697
+     - +0.856
+     - 0.201
+   * - lane 0 interpolation R
+     - +0.513
+     - +0.624
+     - 0.109
+   * - lane 0 interpolation G
+     - +0.621
+     - +0.628
+     - 0.159
+   * - lane 0 interpolation B
+     - +0.597
+     - +0.698
+     - 0.141
+   * - lane 1 coefficient bank A
+     - +0.672
+     - +0.779
+     - 0.187
+   * - lane 1 coefficient bank B
+     - +0.600
+     - +0.853
+     - 0.294
+   * - lane 1 interpolation R
+     - +0.581
+     - +0.613
+     - 0.089
+   * - lane 1 interpolation G
+     - +0.619
+     - +0.628
+     - 0.106
+   * - lane 1 interpolation B
+     - +0.608
+     - +0.622
+     - 0.076
 
 Ideas at placement
 ------------------

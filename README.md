@@ -13,11 +13,13 @@ takes the standard 2200 x 1125 timing at 120 Hz.
 
 ## Status
 
-**Release 1.0 is signed off** (revisions A and B, run
-[release-1.0](runs/release-1.0.rst)), and **the 148.5 MHz grade signs off**:
-SIGNOFF PASS on `lgc_148` with 29 checks (run [signoff-148](runs/signoff-148.rst)),
-own checks passed. Release 1.1, the three levels from a clean clone with the
-release bars, is the next run.
+**Release 1.1 is signed off.** A clean clone of commit ee83ebb, built from
+an empty folder with `make signoff SIGNOFF_FLAGS=--release`, gave SIGNOFF
+PASS with the release bars on all three levels (revision A 30 checks,
+revision B 31 with the frozen check, the 148.5 MHz grade 30), the own checks
+passed on each, and every main figure lay within 2% of `runs/signoff.csv`,
+in 21 minutes 44 seconds ([release-1.1](runs/release-1.1.rst)). Revisions A
+and B rebuilt to the same final layouts as release 1.0.
 
 - **RTL freeze** is at commit 87e7d2e; the grade changed no RTL.
 - **Revision A** has its drive pins on the upper half of the east edge
@@ -38,11 +40,12 @@ release bars, is the next run.
   grade-views` those of the grade, each read back; the integration notes list
   them.
 - CI (`.ci/run`, which runs `make test`) passed from a clean clone of
-  be8bf11 with an empty `HOME` in 5 minutes 10 seconds, beside a sign-off run.
+  ee83ebb with an empty `HOME` in 5 minutes 36 seconds.
 
 ## Targets and results
 
-Revisions A and B, from run release-1.0 (the same layouts rebuild today):
+Revisions A and B, from runs release-1.0 and release-1.1 (the same layouts and
+figures):
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
@@ -63,7 +66,8 @@ Revisions A and B, from run release-1.0 (the same layouts rebuild today):
 | DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30 and 17 of 20 | same RTL |
 
-The grade, level `lgc_148`, from run signoff-148:
+The grade, level `lgc_148`, from run release-1.1 (the layout of run
+signoff-148):
 
 | target | specification of the grade | `lgc_148` |
 |---|---|---|
