@@ -1,21 +1,10 @@
 # SRAM PIN SLEW
 # The worst edge at any SRAM input pin in one corner, on the sign-off netlist and its
 # extracted parasitics, beside the smallest pin limit of the SRAM's Liberty.
-foreach lef $::env(SLEW_LEFS) {
-  read_lef $lef
-}
-foreach lib $::env(SLEW_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(SLEW_NETLIST)
-link_design $::env(DESIGN_NAME)
-set ::clock_tree_built 1
-read_sdc $::env(SLEW_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SLEW_SPEF)
+source $::env(FLOW_DIR)/read_signoff.tcl
 
 set limit ""
-foreach lib $::env(SLEW_LIBS) {
+foreach lib $::env(SIGNOFF_LIBS) {
   if {![string match *RM_IHPSG13_* $lib]} {
     continue
   }
@@ -43,4 +32,4 @@ if {$worst eq "" || $limit eq ""} {
   exit 1
 }
 puts [format "SRAM_SLEW %-6s worst %.3f ns at %s over %d pins, Liberty pin limit %.3f ns, %s" \
-  $::env(SLEW_CORNER) $worst_slew $worst [llength $pins] $limit [expr {$worst_slew <= $limit ? "within" : "OVER"}]]
+  $::env(SIGNOFF_CORNER) $worst_slew $worst [llength $pins] $limit [expr {$worst_slew <= $limit ? "within" : "OVER"}]]

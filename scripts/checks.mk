@@ -67,25 +67,25 @@ own-checks:
 # SRAM PIN SLEW
 # The worst edge at an SRAM pin at each corner, read from the sign-off run's netlist and
 # parasitics, for the release record. Sign-off's electrical check judges it.
-SLEW_SIGNOFF  ?= build/signoff/$(LEVEL)
-SLEW_KIT_LIB  := $(CHECK_KIT)/sg13g2_sram/lib
-SLEW_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell
-SLEW_LIBS_slow := $(SLEW_CELL_LIB)_slow_1p08V_125C.lib $(foreach sram,$(COEF_SRAM) $(INTERP_SRAM),$(SLEW_KIT_LIB)/$(sram)_slow_1p08V_125C.lib)
-SLEW_LIBS_typ  := $(SLEW_CELL_LIB)_typ_1p20V_25C.lib $(foreach sram,$(COEF_SRAM) $(INTERP_SRAM),$(SLEW_KIT_LIB)/$(sram)_typ_1p20V_25C.lib)
-SLEW_LIBS_fast := $(SLEW_CELL_LIB)_fast_1p32V_m40C.lib $(foreach sram,$(COEF_SRAM) $(INTERP_SRAM),$(SLEW_KIT_LIB)/$(sram)_fast_1p32V_m55C.lib)
-SLEW_SPEF_slow := slow_1p08V_125C
-SLEW_SPEF_typ  := typ_1p20V_25C
-SLEW_SPEF_fast := fast_1p32V_m40C
+SIGNOFF_RUN  ?= build/signoff/$(LEVEL)
+SIGNOFF_SRAM_LIB  := $(CHECK_KIT)/sg13g2_sram/lib
+SIGNOFF_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell
+SIGNOFF_LIBS_slow := $(SIGNOFF_CELL_LIB)_slow_1p08V_125C.lib $(foreach sram,$(COEF_SRAM) $(INTERP_SRAM),$(SIGNOFF_SRAM_LIB)/$(sram)_slow_1p08V_125C.lib)
+SIGNOFF_LIBS_typ  := $(SIGNOFF_CELL_LIB)_typ_1p20V_25C.lib $(foreach sram,$(COEF_SRAM) $(INTERP_SRAM),$(SIGNOFF_SRAM_LIB)/$(sram)_typ_1p20V_25C.lib)
+SIGNOFF_LIBS_fast := $(SIGNOFF_CELL_LIB)_fast_1p32V_m40C.lib $(foreach sram,$(COEF_SRAM) $(INTERP_SRAM),$(SIGNOFF_SRAM_LIB)/$(sram)_fast_1p32V_m55C.lib)
+SIGNOFF_SPEF_slow := slow_1p08V_125C
+SIGNOFF_SPEF_typ  := typ_1p20V_25C
+SIGNOFF_SPEF_fast := fast_1p32V_m40C
 
 .PHONY: sram-pin-slew
 sram-pin-slew:
 	@mkdir -p $(CHECK_DIR)
 	set -e; for corner in slow typ fast; do \
-	  case $$corner in slow) libs="$(SLEW_LIBS_slow)"; spef=$(SLEW_SPEF_slow);; \
-	    typ) libs="$(SLEW_LIBS_typ)"; spef=$(SLEW_SPEF_typ);; fast) libs="$(SLEW_LIBS_fast)"; spef=$(SLEW_SPEF_fast);; esac; \
-	  SLEW_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" SLEW_LIBS="$$libs" SLEW_CORNER=$$corner \
-	  SLEW_NETLIST=$(SLEW_SIGNOFF)/layout/final.v SLEW_SPEF=$(SLEW_SIGNOFF)/parasitics/$$spef.spef \
-	  SLEW_SDC=$(firstword $(FUNC_SDC)) $(CHECK_OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) flow/sram_slew.tcl \
+	  case $$corner in slow) libs="$(SIGNOFF_LIBS_slow)"; spef=$(SIGNOFF_SPEF_slow);; \
+	    typ) libs="$(SIGNOFF_LIBS_typ)"; spef=$(SIGNOFF_SPEF_typ);; fast) libs="$(SIGNOFF_LIBS_fast)"; spef=$(SIGNOFF_SPEF_fast);; esac; \
+	  SIGNOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" SIGNOFF_LIBS="$$libs" SIGNOFF_CORNER=$$corner \
+	  SIGNOFF_NETLIST=$(SIGNOFF_RUN)/layout/final.v SIGNOFF_SPEF=$(SIGNOFF_RUN)/parasitics/$$spef.spef \
+	  SIGNOFF_SDC=$(firstword $(FUNC_SDC)) $(CHECK_OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) flow/sram_slew.tcl \
 	    > $(CHECK_DIR)/sram_slew_$$corner.log 2>&1 || { tail -n 5 $(CHECK_DIR)/sram_slew_$$corner.log; exit 1; }; \
 	  grep '^SRAM_SLEW' $(CHECK_DIR)/sram_slew_$$corner.log; \
 	done
@@ -96,9 +96,9 @@ sram-pin-slew:
 .PHONY: signoff-classes
 signoff-classes:
 	@mkdir -p $(CHECK_DIR)
-	SLEW_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" SLEW_LIBS="$(SLEW_LIBS_slow)" \
-	  SLEW_NETLIST=$(SLEW_SIGNOFF)/layout/final.v SLEW_SPEF=$(SLEW_SIGNOFF)/parasitics/$(SLEW_SPEF_slow).spef \
-	  SLEW_SDC=$(firstword $(FUNC_SDC)) REPORTS_DIR=$(CHECK_DIR) REPORT_PATH_CLASSES=1 \
+	SIGNOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" SIGNOFF_LIBS="$(SIGNOFF_LIBS_slow)" \
+	  SIGNOFF_NETLIST=$(SIGNOFF_RUN)/layout/final.v SIGNOFF_SPEF=$(SIGNOFF_RUN)/parasitics/$(SIGNOFF_SPEF_slow).spef \
+	  SIGNOFF_SDC=$(firstword $(FUNC_SDC)) REPORTS_DIR=$(CHECK_DIR) REPORT_PATH_CLASSES=1 \
 	  $(CHECK_OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) flow/signoff_classes.tcl > $(CHECK_DIR)/signoff_classes.log 2>&1 \
 	  || { tail -n 5 $(CHECK_DIR)/signoff_classes.log; exit 1; }
 	$(CHECK_PYTHON) scripts/path_classes.py $(CHECK_DIR)/signoff_slow_classes.rpt
