@@ -23,7 +23,7 @@ Ports
    * - ``pix_clk``
      - in
      -
-     - pixel clock, 137.5 MHz
+     - pixel clock, 137.5 MHz (148.5 MHz in the grade ``lgc_148``)
    * - ``pix_rst_n``
      - in
      - async
@@ -134,7 +134,8 @@ Latency and throughput
 ----------------------
 
 The pipeline never stalls and accepts a pair in every cycle, so the rate is
-two pixels per ``pix_clk`` cycle (275 Mpixel/s at 137.5 MHz). A pair that is
+two pixels per ``pix_clk`` cycle (275 Mpixel/s at 137.5 MHz, 297 Mpixel/s at
+148.5 MHz). A pair that is
 on the pixel ports with ``pix_valid`` high at rising edge ``k`` appears on
 ``drv_data`` with ``drv_valid`` and its flags just after edge ``k+10``, and is
 sampled by the receiver at edge ``k+11``. The latency is eleven cycles, for
@@ -333,6 +334,10 @@ number of wait states (access-phase cycles with ``PREADY`` low)::
      - 9
      - 7
      - 8
+
+At 148.5 MHz the bounds are the same (6, 6 to 7, and 7 to 8), and ``N*T_pix``
+lies 0.40 ns (half 1 write) and 0.61 ns (read) above a multiple of ``T_apb``,
+outside the window of the next paragraph.
 
 A table access also needs a free edge of its SRAM. Each ``pix_clk`` edge at
 which a valid pair is loaded into the SRAM's address rank while the access
