@@ -337,7 +337,7 @@ number of wait states (access-phase cycles with ``PREADY`` low)::
 
 At 148.5 MHz the bounds are the same (6, 6 to 7, and 7 to 8), and ``N*T_pix``
 lies 0.40 ns (half 1 write) and 0.61 ns (read) above a multiple of ``T_apb``,
-outside the window of the next paragraph.
+outside the window for a late synchronizer described below.
 
 A table access also needs a free edge of its SRAM. Each ``pix_clk`` edge at
 which a valid pair is loaded into the SRAM's address rank while the access
