@@ -474,9 +474,9 @@ limits (0.595 ns slow, 0.476 ns typical, 0.38 ns fast), which bind their
 address, write-data and clock nets. The limit also reaches tie nets, which the
 timer takes as constant and reports no edge on. The placer had buffered them
 into chains of up to twelve inverters, and 42 reset pins of unreset registers
-came out at up to 1.42 ns. The grade therefore removes those chains at placement and
-ties each of the 5,146 tied inputs to a tie cell of its own beside it, with
-1,086 buffers and inverters fewer.
+came out at up to 1.42 ns. The grade therefore removes those chains at
+placement and ties each of the 5,146 tied inputs to a tie cell of its own
+beside it, with 1,086 buffers and inverters fewer.
 
 Budgets at 6.734 ns, slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,9 +563,10 @@ built, each SRAM's clock pin is moved up the tree, one buffer at a time, until
 it arrives at least 0.1 ns before the mean arrival at its read registers at
 the slow corner. The read path gains what the pin gains. The SRAM's address
 and write-data paths lose the same, but they have several nanoseconds to
-spare, and their hold only gains. Seven of the ten pins move one level, and
-the skew over all ``pix_clk`` sinks rises to 0.36 ns at slow, within the 0.6
-ns limit.
+spare, and their hold only gains. Seven of the ten pins move one level. After
+repair and routing every SRAM clock pin still arrives at least 0.076 ns before
+its read registers' mean, and the skew over all ``pix_clk`` sinks is 0.32 ns
+at slow, within the 0.6 ns limit.
 
 Input ports get their buffers from ``buffer_ports`` only after the buffers
 that the placer put there are removed, since repair may later remove a

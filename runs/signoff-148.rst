@@ -1,7 +1,7 @@
 signoff-148: closing the 148.5 MHz grade
 ========================================
 
-Four full sign-off runs took the grade from its first layout to SIGNOFF PASS,
+Five full sign-off runs took the grade from its first layout to SIGNOFF PASS,
 with trial layouts judged in between by ``signoff run signoff/lgc_148.toml -D
 build=FOLDER --only parasitics,slack,electrical`` (run place-148-1). No RTL
 change was needed. No violation was left after routing, so no ECO stage on the
@@ -44,11 +44,13 @@ second run failed one item:
     figures: setup_slack_ns=0.18836 hold_slack_ns=0.12009
 
 The placer had put its own buffer on ``apb_rst_n``, ``buffer_ports`` left the
-port alone, and repair later removed that buffer. The same step had taken the
-root of the ``pix_valid`` tree for a plain port buffer, so the tree was gone
-and ``pix_valid`` fell back to +0.57 ns at global route. The grade now removes
-the placer's buffers wherever an input drives only such buffers, before
-``buffer_ports``, and keeps the tree's four buffers as built.
+port alone, and repair later removed that buffer. The first fix removed every
+placer buffer that an input drove alone before ``buffer_ports``. It also took
+the root of the ``pix_valid`` tree for one, so the tree was gone and
+``pix_valid`` fell back to +0.57 ns at global route; the tree's four buffers
+are now kept as built. A later layout had ``apb_rst_n`` on two placer
+buffers, so the step now removes them wherever an input drives only placer
+buffers.
 
 Clock tree
 ----------
@@ -63,15 +65,17 @@ into the SRAMs have several nanoseconds of setup to spare, and their hold
 only gains.
 
 The third run passed every check but ``record`` (no row yet for the level) at
-+0.166 ns, limited by lane 1's colour sum. Run place-148-1 found the two
-causes of the plan's lower margin, a read register drawn across its SRAM and
-repair stopping at 0.05 ns on pessimistic estimates; the read registers were
-fixed under their pins and the repair margins raised to 0.3 and 0.25 ns.
++0.166 ns, limited by lane 1's colour sum, and a run with ``--record`` on the
+same layout passed; its rows were replaced by the last run's. Run place-148-1
+found the two causes of the plan's lower margin: a read register drawn across
+its SRAM, and repair that stopped at 0.05 ns on pessimistic estimates. The
+read registers were fixed under their pins and the repair margins raised to
+0.3 and 0.25 ns.
 
 Result
 ------
 
-The fourth run (``signoff run signoff/lgc_148.toml --record``) passed every
+The last run (``signoff run signoff/lgc_148.toml --record``) passed every
 check and wrote the level's rows into ``runs/signoff.csv``.
 
 .. code-block:: text
@@ -102,7 +106,7 @@ check and wrote the level's rows into ``runs/signoff.csv``.
      - none
    * - ``pix_valid`` at global route
      - +0.57 ns, tree lost
-     - +1.64 ns
+     - +1.50 ns
    * - SRAM read, worst
      - +0.288 ns (trial run)
      - +0.613 ns
