@@ -22,6 +22,7 @@ ifeq ($(filter clean,$(MAKECMDGOALS))$(MAKELEVEL),0)
 $(info $(shell python3 scripts/keep_dates.py build/source_dates.tsv))
 endif
 
+include eco/grade_eco.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
