@@ -47,3 +47,13 @@ $(SYNTH_PARTS_DIR)/parts.txt: $(SYNTH_DIR)/lgc.v $(SYNTH_PARTS_SDC) tools/synth_
 	  awk -f tools/synth_parts.awk -v counts=$(SYNTH_DIR)/lgc.counts -v synthesis_log=$(SYNTH_DIR)/synth.log >$@.tmp
 	mv $@.tmp $@
 	cat $@
+
+# SYNTHESIS OF THE GRADE'S ECO LEVEL
+# The patched RTL at the grade's constraints, which sign-off takes as the level's netlist.
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH)
+
+$(ECO1_SYNTH): $(ECO1_RTL_STAMP) constraints/lgc_148_func.sdc constraints/lgc_func.sdc constraints/lgc_148_slew.sdc tools/synth.tcl
+	mkdir -p $(dir $@)
+	gatesyn tools/synth.tcl $(ECO1_DIR) $(dir $@) constraints/lgc_148_func.sdc >$(dir $@)synth.log 2>&1 || (tail -n 40 $(dir $@)synth.log; exit 1)
+	grep -E '^(cells|registers|area|worst setup|Endpoint .*, from)' $(dir $@)synth.log
