@@ -372,3 +372,55 @@ its budgets. Five findings were shown.
      - The plan states both limits and the reason for 1.0 ns.
      - Sign-off's electrical check at every corner, with the worst SRAM pin
        slew in runs/release-1.1.rst
+
+Metal-only ECO review
+---------------------
+
+The plan's section on the grade's spare field and its first metal-only ECO was
+reviewed with cases worked through the spare field and the ECO in operation,
+at mode changes and against the budgets. Three findings were shown, all in the
+spare field and the ECO's routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - Spare scan flops placed after global placement, with the scan input
+       tied and the output open, are in no chain. The floorplan check then
+       fails on scan flops outside chains, and the scan shift simulation stops
+       on them. Created with the clock pin off the tree before stitching, they
+       stop the stitcher for want of a clock.
+     - medium
+     - Spare flops are created after the first global placement and before
+       stitching, with the clock pin on their domain's clock net, scan enable
+       on ``scan_en``, and D and reset tied, so the stitcher chains them.
+     - The floorplan check and the scan shift simulation on the grade with
+       spares, and the own skew check with the spare flops as sinks
+   * - 33
+     - The grade's tie clean-up walks every tie net and deletes each buffer
+       or inverter on it. A spare inverter with its input tied and its output
+       open either stops the placement step on a missing net or is deleted,
+       so the grade keeps no spare inverters or buffers for an ECO.
+     - medium
+     - Spare gates are created after the tie cells, with tie cells of their
+       own, and the clean-up skips them.
+     - The spare count by type against the plan's, in the placed layout
+       (floorplan check) and in the final layout
+   * - 34
+     - With Via3 and above held, the router on a routed database moves
+       neighbouring nets and clock trunks on Metal4 and Metal5, and a lowered
+       top layer stops at the old guides. Every attempt then fails the frozen
+       layers, and opening only Metal4 and Via3 does not rescue a moved Metal5
+       wire.
+     - medium
+     - The changed nets are routed in a session in which every other net is
+       held as special wiring, and their wiring is spliced into the patched
+       layout. The fallback opens Via3 and Metal4 only.
+     - Sign-off's frozen check with the held layers, and the GDS comparison's
+       list of changed masks
