@@ -44,9 +44,10 @@ grade-%:
 # TESTS
 # The test command that CI runs, for revision A and for the grade: the bench, the flow through
 # placement, the floorplan check, equivalence of the placed netlist and the early sign-off on
-# the placed layout.
+# the placed layout. The grade's ECO level adds its benches and mutants on the patched RTL and
+# an early sign-off on its synthesized netlist.
 LAYOUT_TESTS := flow check equiv-placed early
-test ci: function $(LAYOUT_TESTS) grade-function $(addprefix grade-,$(LAYOUT_TESTS))
+test ci: function $(LAYOUT_TESTS) grade-function $(addprefix grade-,$(LAYOUT_TESTS)) eco1-function eco1-early
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -64,13 +65,13 @@ early: $(RESULTS_DIR)/3_place.def
 include scripts/checks.mk
 
 # SIGN-OFF
-# Rebuilds the three levels to GDS with their views, runs the sign-off command on all three
+# Rebuilds the four levels to GDS with their views, runs the sign-off command on all four
 # side by side and then the project's own checks on each. Everything runs even after a miss,
 # so one report shows them all. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-LEVELS := lgc lgc_revb $(GRADE)
+LEVELS := lgc lgc_revb $(GRADE) $(ECO1)
 
-signoff: gds revb views grade-gds grade-views
+signoff: gds revb views grade-gds grade-views eco1-sources eco1-synth
 	status=0; pids=""; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
@@ -81,6 +82,9 @@ signoff: gds revb views grade-gds grade-views
 	$(MAKE) --no-print-directory own-checks CHECK_BUILD=$(REVB_DIR) CHECK_DIR=$(REVB_DIR)/checks \
 	  SCAN_SHIFT_CHAINS=$(RESULTS_DIR)/reports/scan_chains.rpt || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks CHECK_BUILD=$(ECO1_DIR) CHECK_DIR=$(ECO1_DIR)/checks \
+	  SCAN_SHIFT_CHAINS=build/$(GRADE)/reports/scan_chains.rpt \
+	  FOUR_STATE_RTL="$(addprefix $(ECO1_DIR)/,$(RTL_FILES))" || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
 
@@ -91,6 +95,7 @@ signoff: gds revb views grade-gds grade-views
 worst-paths:
 	set -e; for name in $(LEVELS); do \
 	  timing=build/signoff/$$name/timing; report=build/$$name/reports/worst_paths.txt; \
+	  mkdir -p build/$$name/reports; \
 	  echo "$$name setup, func, slow" > $$report; \
 	  $(PYTHON_EXE) scripts/worst_paths.py $$timing/func/slow_*/setup.rpt >> $$report; \
 	  echo "$$name setup, shift, slow" >> $$report; \

@@ -31,3 +31,8 @@ eco1-sources: $(ECO1_MODEL)
 # The bench, coverage and mutants of the level, through the sign-off command.
 eco1-function: eco1-sources
 	signoff run signoff/$(ECO1).toml --only lock,design,bench,mutants,coverage
+
+# The level's constraints on its synthesized netlist, since CI does not route the grade.
+.PHONY: eco1-early
+eco1-early: $(ECO1_SYNTH)
+	signoff run signoff/$(ECO1).toml --early $(ECO1_SYNTH)
