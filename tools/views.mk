@@ -77,13 +77,20 @@ $(2)/reports/views_check.rpt: $$(VIEW_NAMES_$(1)) flow/views_check.tcl $(4)
 	mv $$@.new $$@
 endef
 
-# Revision A's make builds the views of both revisions, and the grade's make its own.
+# Revision A's make builds the views of both revisions, and the grade's make its own and those
+# of its ECO level.
 ifeq ($(LEVEL),lgc)
 $(eval $(call view_rules,reva,$(RESULTS_DIR),constraints/$(DESIGN_NAME)_func.sdc,flow/$(DESIGN_NAME)/pins_reva.txt))
 $(eval $(call view_rules,revb,$(REVB_DIR),constraints/$(DESIGN_NAME)_revb_func.sdc,eco/pins_revb.txt))
 
 views: views-reva views-revb
 views-check: $(RESULTS_DIR)/reports/views_check.rpt $(REVB_DIR)/reports/views_check.rpt
+else ifeq ($(LEVEL),$(GRADE))
+$(eval $(call view_rules,level,$(RESULTS_DIR),$(firstword $(FUNC_SDC)),$(VIEW_PIN_ORDER)))
+$(eval $(call view_rules,eco1,$(ECO1_DIR),$(firstword $(FUNC_SDC)),$(VIEW_PIN_ORDER)))
+
+views: views-level views-eco1
+views-check: $(RESULTS_DIR)/reports/views_check.rpt $(ECO1_DIR)/reports/views_check.rpt
 else
 $(eval $(call view_rules,level,$(RESULTS_DIR),$(firstword $(FUNC_SDC)),$(VIEW_PIN_ORDER)))
 
