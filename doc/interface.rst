@@ -130,6 +130,22 @@ power of two) and ``sat(x, lo, hi)`` clamps.
 
 Both lanes use the same breakpoints and working bin, and each its own tables.
 
+Duty floor in ``lgc_148_eco1``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``lgc_148_eco1`` adds a floor after the clamp of step 5, because
+the panel's PWM driver forms no pulse shorter than four duty steps. In that
+level the drive of step 5 becomes::
+
+       drive  = {P, (1 <= duty <= 3) ? 4 : duty}
+
+A duty of 0 stays 0 (the subpixel is off), and 4 and above are unchanged.
+The floor acts on all six subpixels of both lanes and leaves the current step
+as it is. While ``drv_valid`` is low, ``drv_data`` holds the last pair as it
+left, with the floor applied. Latency, the rest of the register map, the wait
+states, resets and scan are those of ``lgc_148``, and ``ID`` gives the
+version ``0x02``. The other levels have no floor.
+
 Latency and throughput
 ----------------------
 
@@ -177,7 +193,8 @@ writes.
      - ``ID``
      - RO
      - APB
-     - [31:16] ``0x4C47``, [15:8] version ``0x01``, [7:0] ``SEGMENTS``
+     - [31:16] ``0x4C47``, [15:8] version ``0x01`` (``0x02`` in
+       ``lgc_148_eco1``), [7:0] ``SEGMENTS``
    * - ``0x0004``
      - ``STATUS``
      - RO
