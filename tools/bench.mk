@@ -50,3 +50,46 @@ bench-verilator:
 	  if $(BENCH_VERDICT); then echo "$$run: pass"; else echo "$$run: FAIL"; status=1; fi; \
 	done; \
 	exit $$status
+
+# FLOOR BENCH OF LGC_148_ECO1
+# make eco1-bench runs the level's own bench in Poppy, make eco1-bench-verilator in Verilator,
+# both on the patched RTL. FLOOR_RTL=released runs it on the released RTL, which has no floor
+# and reads version 0x01, so every run must fail there.
+FLOOR_RUNS ?= floor random
+FLOOR_PERIOD_NS ?= 6.734
+FLOOR_RTL ?= patched
+FLOOR_DIR ?= build/lgc_148_eco1/floor_bench_$(FLOOR_RTL)
+FLOOR_SOURCES := build/lgc_148_eco1/model/lgc_model_pkg.sv eco/lgc_148_eco1/lgc_floor_tb.sv
+ifeq ($(FLOOR_RTL),released)
+FLOOR_RTL_FILES = $(BENCH_RTL)
+else
+FLOOR_RTL_FILES = $(addprefix build/lgc_148_eco1/,$(BENCH_RTL))
+endif
+FLOOR_VERDICT = grep -v '^- ' $(FLOOR_DIR)/$$run.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+.PHONY: eco1-bench eco1-bench-verilator
+
+eco1-bench: eco1-sources
+	mkdir -p $(FLOOR_DIR)
+	status=0; \
+	for run in $(FLOOR_RUNS); do \
+	  poppy sim -DFUNCTIONAL $(FLOOR_RTL_FILES) $(BENCH_MACROS) \
+	    -v $(CELL_VERILOG)/sg13g2_stdcell.v -v $(CELL_VERILOG)/sg13g2_udp.v \
+	    $(FLOOR_SOURCES) --top lgc_floor_tb +test=$$run +period_ns=$(FLOOR_PERIOD_NS) > $(FLOOR_DIR)/$$run.log 2>&1; \
+	  if $(FLOOR_VERDICT); then echo "$$run: pass"; else echo "$$run: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+eco1-bench-verilator: eco1-sources
+	mkdir -p $(FLOOR_DIR)
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --top lgc_floor_tb \
+	  --x-initial unique --x-assign unique \
+	  --Mdir $(FLOOR_DIR)/verilator -o lgc_floor_tb \
+	  $(FLOOR_RTL_FILES) $(BENCH_MACROS) tb/sg13g2_cells.sv $(FLOOR_SOURCES) > $(FLOOR_DIR)/verilator_build.log 2>&1
+	status=0; \
+	for run in $(FLOOR_RUNS); do \
+	  $(FLOOR_DIR)/verilator/lgc_floor_tb +test=$$run +period_ns=$(FLOOR_PERIOD_NS) > $(FLOOR_DIR)/$$run.log 2>&1; \
+	  if $(FLOOR_VERDICT); then echo "$$run: pass"; else echo "$$run: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
