@@ -101,3 +101,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted and stitched in the layout; the RTL has the ports with scan_out tied low"
+
+# FLOOR BENCH
+[[extra_bench]]
+top = "lgc_floor_tb"
+files = ["build/lgc_148_eco1/model/lgc_model_pkg.sv", "eco/lgc_148_eco1/lgc_floor_tb.sv"]
+plusargs = ["+test=floor", "+test=random"]
