@@ -157,6 +157,52 @@ module lgc_floor_tb;
                      rdata, error, waits, ID_EXPECTED));
   endtask
 
+  // An ID read in its access phase when apb_rst_n falls. The reset acts at once, so PREADY
+  // is low from then on and at edge b+1 after the release; the read, held by the master, is
+  // then answered at edge b+2.
+  task automatic check_id_through_apb_reset();
+    int low_cycles;
+    @(posedge apb_clk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_ID;
+    apb_pstrb = 4'h0;
+    @(posedge apb_clk);
+    #1;
+    apb_penable = 1'b1;
+    #3;
+    apb_rst_n = 1'b0;
+    low_cycles = 0;
+    repeat (6) begin
+      @(negedge apb_clk);
+      if (apb_pready !== 1'b0)
+        low_cycles++;
+      @(posedge apb_clk);
+    end
+    #0.3;
+    apb_rst_n = 1'b1;
+    repeat (2) begin
+      @(negedge apb_clk);
+      if (apb_pready !== 1'b0)
+        low_cycles++;
+      @(posedge apb_clk);
+    end
+    checks++;
+    if (low_cycles != 0)
+      fail($sformatf("PREADY high in %0d cycles of an APB reset or before edge b+2", low_cycles));
+    @(negedge apb_clk);
+    checks++;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || apb_prdata !== ID_EXPECTED)
+      fail($sformatf("ID read held through an APB reset: PREADY %b PSLVERR %b PRDATA %h at edge b+2",
+                     apb_pready, apb_pslverr, apb_prdata));
+    @(posedge apb_clk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
   task automatic wait_link();
     logic [31:0] rdata;
     bit error;
@@ -237,15 +283,31 @@ module lgc_floor_tb;
       end
   endtask
 
-  // Small base duties and luminances near the targets, so that many duties end near the floor.
+  // Three kinds of entry: small base duties with luminances near the targets, so that many
+  // duties end near the floor; slopes over all 18 bits; luminances anywhere, with the slope
+  // scaled so that the duty mostly stays inside 0 to 4095 and every bit of the delta counts.
   task automatic load_random_entries();
     int base;
+    int distance;
+    int luminance;
     for (int c = 0; c < 3; c++)
       for (int seg = 0; seg < SEGMENTS; seg++) begin
         base = (seg < 8) ? 128 * seg : 1020;
-        table_write(TABLE_INTERP_RED + c, 16 * BIN + seg,
-                    interp_entry($urandom_range(24), base + $urandom_range(64), $urandom_range(6000, 200),
-                                 $urandom_range(15)));
+        case ($urandom_range(2))
+          0: table_write(TABLE_INTERP_RED + c, 16 * BIN + seg,
+                         interp_entry($urandom_range(24), base + $urandom_range(64), $urandom_range(6000, 200),
+                                      $urandom_range(15)));
+          1: table_write(TABLE_INTERP_RED + c, 16 * BIN + seg,
+                         interp_entry($urandom_range(3071, 1024), base + $urandom_range(127),
+                                      $urandom_range(262143), $urandom_range(15)));
+          default: begin
+            luminance = $urandom_range(16383);
+            distance = (luminance > base + 64) ? luminance - base - 63 : base + 65 - luminance;
+            table_write(TABLE_INTERP_RED + c, 16 * BIN + seg,
+                        interp_entry(2048, luminance, $urandom_range(4096 * 1800 / distance),
+                                     $urandom_range(15)));
+          end
+        endcase
       end
   endtask
 
@@ -432,7 +494,7 @@ module lgc_floor_tb;
 
   // RUN: FLOOR
   // One sweep with a pair in every cycle, then one with a gap of one to three cycles after
-  // every pair, while ID is read over APB.
+  // every pair, while ID is read over APB, the last time through an APB reset.
   task automatic run_floor();
     load_common(1'b1);
     load_floor_entries();
@@ -444,9 +506,12 @@ module lgc_floor_tb;
         send_pair(sweep_pair(n, 17), n % 64 == 0, 1'b0);
         send_gap($urandom_range(3, 1));
       end
-      repeat (8) begin
-        check_id("ID during the stream");
-        repeat ($urandom_range(20)) @(posedge apb_clk);
+      begin
+        repeat (8) begin
+          check_id("ID during the stream");
+          repeat ($urandom_range(20)) @(posedge apb_clk);
+        end
+        check_id_through_apb_reset();
       end
     join
     drain();
