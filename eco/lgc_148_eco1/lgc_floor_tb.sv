@@ -22,9 +22,13 @@ module lgc_floor_tb;
   logic pix_clk = 1'b0;
   logic apb_clk = 1'b0;
 
+  bit pix_clock_running = 1'b1;
+
+  // A stopped pixel clock is held low.
   always begin
     #(pix_period / 2.0);
-    pix_clk = ~pix_clk;
+    if (pix_clock_running || pix_clk)
+      pix_clk = ~pix_clk;
   end
 
   initial begin
@@ -201,6 +205,89 @@ module lgc_floor_tb;
     #1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+  endtask
+
+  // Another slave's transfer: PENABLE, PADDR and the write data reach every slave, PSEL only
+  // the selected one. The block must neither answer nor act, so the breakpoint keeps its value.
+  task automatic check_other_slave();
+    logic [15:0] addresses [3];
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    int answered;
+    addresses = '{breakpoint_address(1, 2), ADDR_ID, table_address(0, TABLE_BANK_A, 0, 0)};
+    answered = 0;
+    foreach (addresses[n]) begin
+      @(posedge apb_clk);
+      #1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = (addresses[n] != ADDR_ID);
+      apb_paddr = addresses[n];
+      apb_pwdata = $urandom;
+      apb_pstrb = 4'hF;
+      @(posedge apb_clk);
+      #1;
+      apb_penable = 1'b1;
+      repeat (12) begin
+        @(negedge apb_clk);
+        if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)
+          answered++;
+      end
+      @(posedge apb_clk);
+      #1;
+      apb_penable = 1'b0;
+    end
+    checks++;
+    if (answered != 0)
+      fail($sformatf("PREADY, PSLVERR or PRDATA set in %0d cycles of another slave's transfers", answered));
+    apb_access(1'b0, breakpoint_address(1, 2), '0, rdata, error, waits);
+    checks++;
+    if (error !== 1'b0 || rdata !== 32'(state.breakpoint[1][2]))
+      fail($sformatf("BP[1][2] reads %h (PSLVERR %b) after another slave's write, expected %h", rdata, error,
+                     32'(state.breakpoint[1][2])));
+  endtask
+
+  // With pix_clk stopped, an APB reset starts a clear handshake that cannot end, so every
+  // pixel-domain access ends with PSLVERR after the full timeout, the second one too. The
+  // two passes leave one and two accesses before the stop, so that one of them leaves a
+  // request toggle for the handshake to match, whatever came before.
+  task automatic check_stopped_after_apb_reset();
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_link();
+      for (int n = 0; n <= pass; n++) begin
+        apb_access(1'b0, breakpoint_address(0, 1), '0, rdata, error, waits);
+        checks++;
+        if (error !== 1'b0 || rdata !== 32'(state.breakpoint[0][1]))
+          fail($sformatf("BP[0][1] reads %h (PSLVERR %b), expected %h", rdata, error,
+                         32'(state.breakpoint[0][1])));
+      end
+      @(negedge pix_clk);
+      pix_clock_running = 1'b0;
+      repeat (2) @(posedge apb_clk);
+      #0.7;
+      apb_rst_n = 1'b0;
+      repeat (5) @(posedge apb_clk);
+      #0.3;
+      apb_rst_n = 1'b1;
+      for (int n = 0; n < 2; n++) begin
+        apb_access(1'b0, breakpoint_address(0, 2), '0, rdata, error, waits);
+        checks++;
+        if (error !== 1'b1 || waits != 1024)
+          fail($sformatf("BP read %0d with pix_clk stopped after an APB reset: PSLVERR %b after %0d wait states, expected 1 after 1024",
+                         n, error, waits));
+      end
+      pix_clock_running = 1'b1;
+      wait_link();
+      apb_access(1'b0, breakpoint_address(0, 2), '0, rdata, error, waits);
+      checks++;
+      if (error !== 1'b0 || rdata !== 32'(state.breakpoint[0][2]))
+        fail($sformatf("BP[0][2] reads %h (PSLVERR %b) after pix_clk restarts, expected %h", rdata, error,
+                       32'(state.breakpoint[0][2])));
+    end
   endtask
 
   task automatic wait_link();
@@ -494,7 +581,8 @@ module lgc_floor_tb;
 
   // RUN: FLOOR
   // One sweep with a pair in every cycle, then one with a gap of one to three cycles after
-  // every pair, while ID is read over APB, the last time through an APB reset.
+  // every pair, while ID is read over APB, the last time through an APB reset. The APB
+  // checks that follow run with the pixels idle.
   task automatic run_floor();
     load_common(1'b1);
     load_floor_entries();
@@ -514,6 +602,10 @@ module lgc_floor_tb;
         check_id_through_apb_reset();
       end
     join
+    drain();
+    check_other_slave();
+    check_stopped_after_apb_reset();
+    send_pair(sweep_pair(5, 0), 1'b0, 1'b0);
     drain();
     report_classes(1'b1);
   endtask
