@@ -73,6 +73,151 @@ of lines and branches. Mutants, in the mutant run of commit 98c00d1: 29 of
 that sends the request one ``apb_clk`` cycle later now fails ``rewrite`` on
 the wait-state bound. The four survivors are listed in the README.
 
+Level ``lgc_148_eco1``
+----------------------
+
+The level's RTL and model are the released ones with the patches of
+``eco/lgc_148_eco1/`` applied, which ``make eco1-sources`` does in
+``build/lgc_148_eco1/``. The model patch adds the duty floor after the clamp
+and returns version ``0x02``, so the locked bench judges every pair and every
+``ID`` read of its ten runs by the level's specification. It runs unchanged
+through the level's design description (``designs/lgc_148_eco1.json``) at
+6.734 ns. All ten runs pass, with 297.00 Mpixel/s and a latency of 11 cycles.
+
+The level has a bench of its own, ``eco/lgc_148_eco1/lgc_floor_tb.sv`` (top
+``lgc_floor_tb``), named as an extra bench in its sign-off configuration. In
+every cycle it checks each leaving pair and its flags against the patched
+model, and while ``drv_valid`` is low it checks that ``drv_data`` holds the
+last pair's word with the floor applied. Independently of the model, no duty
+of 1 to 3 may ever appear on ``drv_data``. ``ID`` must read ``0x4C470208``
+with no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``floor``
+     - identity coefficients in bands 0 to 15, breakpoints every 128 and one
+       interpolation entry per segment, so that an input ``x`` below 256 gives
+       a duty of ``D + x - Y/4`` before the clamp in most segments. Two sweeps
+       take each of the six subpixels through every input, first with a pair
+       in every cycle, then with one to three idle cycles after each pair. The
+       run fails unless every subpixel has met every duty class below, both
+       leaving and held. ``ID`` is read during the stream and once through an
+       APB reset. With the pixels idle, another slave's transfers (``PSEL``
+       low) must get no answer and write nothing, and pixel-domain accesses
+       after an APB reset with ``pix_clk`` stopped must each take the full
+       timeout
+   * - ``random``
+     - near-identity coefficients, interpolation entries with small base
+       duties near the floor, with slopes over all 18 bits, or with
+       luminances anywhere, and 1,500 pairs with random gaps
+
+The duty classes are judged on the duty before the clamp. The fewest hits of
+any subpixel in the ``floor`` run of the sign-off run below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - duty before the clamp
+     - pairs leaving
+     - held cycles
+   * - 0, 1, 2, 3
+     - 6, 8, 12, 14
+     - 5, 6, 9, 10
+   * - 4, 5
+     - 12, 14
+     - 9, 12
+   * - 4094, 4095
+     - 2, 2
+     - 1, 1
+   * - below 0, above 4095
+     - 76, 114
+     - 66, 104
+   * - 1 to 3 from a negative delta
+     - 22
+     - 18
+
+Both runs pass in Verilator and in the simulator (``make eco1-bench-verilator``
+and ``make eco1-bench``). In Verilator they take 0.08 s and 0.05 s, against
+3.4 s for the ten runs of the locked bench. On the released RTL, which has no
+floor and reads version ``0x01`` (``FLOOR_RTL=released``), both runs fail in
+both simulators: ``floor`` with 801 errors in Verilator and 803 in the
+simulator, ``random`` with 386 and 170. The first errors are the ``ID`` read
+(``0x4C470108``) and a duty of 1 leaving lane 0 red.
+
+Sign-off's bench check runs the design's bench alone. The extra bench runs
+under coverage and mutants, where every run must also pass with no mutant on.
+The figures of ``make eco1-function`` on commit b09228b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - both benches
+     - locked bench alone, as at a release
+   * - lines, branches
+     - 100% (221 of 221), 100% (104 of 104)
+     - 100%, 100%
+   * - mutants over all modules
+     - 29 of 30 (2 proved equivalent, 1 set aside)
+     - 29 of 30
+   * - mutants in control logic
+     - 17 of 20 (1 set aside)
+     - 17 of 20
+
+The extra bench does not count at a release, so the bars are met there by the
+locked bench alone. We also ran that case with a copy of the configuration
+without the extra bench, and got the same figures. The four survivors of the
+default draw are those of the release, all in the APB slave:
+
+* the strobe and target decode flops changed while an access waits. This
+  shows only to a master that changes ``PADDR`` or ``PSTRB`` within a
+  transfer or starts an access phase without a setup phase, which the
+  interface excludes;
+* ``finish_data`` loaded in every cycle but the acknowledged one, and
+  ``acknowledged`` forced in ``link_ready``. These change nothing at the ports
+  by argument. The read word is stable from before the acknowledge until the
+  next request, and the acknowledge matches the request whenever the link is
+  up and no timed-out request is pending.
+
+Other draws (``signoff run signoff/lgc_148_eco1.toml --only mutants --seed N``,
+same commit) found four more survivors, which the floor bench now catches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules, both benches
+     - control, both benches
+     - all, control, locked bench alone
+   * - 2
+     - 30 of 30
+     - 19 of 20
+     - 28, 19
+   * - 3
+     - 29 of 30
+     - 19 of 20
+     - 29, 19
+   * - 4
+     - 29 of 30
+     - 20 of 20
+     - 29, 18
+
+The four are a partial product bit of lane 1's green multiply-add, caught by
+``random`` through its wide slopes; the APB reset synchronizer's second stage
+without its reset, caught by the ``ID`` read through an APB reset; ``PSEL``
+dropped from the access term, caught by another slave's transfers; and the
+timeout marking a request that was never issued, caught by the second access
+after an APB reset with ``pix_clk`` stopped. What these draws leave is of the
+kinds above, or changes nothing at the ports by argument: ``decode_bin`` and
+``decode_status`` changed while an access waits, the read word register of
+lane 1 loaded in every cycle (the holding register takes the word one edge
+after it is registered, before the next load changes it), and
+``decode_target[2]`` stored inverted (it is only compared with a copy of
+itself, stored the same way).
+
 Own checks
 ----------
 
