@@ -147,7 +147,14 @@ both simulators: ``floor`` with 801 errors in Verilator and 803 in the
 simulator, ``random`` with 386 and 170. The first errors are the ``ID`` read
 (``0x4C470108``) and a duty of 1 leaving lane 0 red.
 
-Sign-off's bench check runs the design's bench alone. The extra bench runs
+On the patched RTL synthesized at 6.734 ns (``make eco1-synth``, 34,456
+cells), sign-off's gatesim check passes all ten runs of the locked bench from
+three random starts and from all ones. That check runs the design's bench
+alone, so we built the floor bench on the same flattened netlist with the same
+Verilator options, and both runs pass from the same four starts. The final
+netlist of the ECO was not built in that run, so gatesim on it is still open.
+
+Sign-off's bench check also runs the design's bench alone. The extra bench runs
 under coverage and mutants, where every run must also pass with no mutant on.
 The figures of ``make eco1-function`` on commit b09228b:
 
