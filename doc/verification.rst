@@ -114,8 +114,9 @@ with no wait state.
        duties near the floor, with slopes over all 18 bits, or with
        luminances anywhere, and 1,500 pairs with random gaps
 
-The duty classes are judged on the duty before the clamp. The fewest hits of
-any subpixel in the ``floor`` run of the sign-off run below:
+The duty classes are judged on the duty before the clamp. The table gives the
+fewest hits of any subpixel in the ``floor`` run of ``make eco1-function`` on
+commit b09228b (held data counts once per idle cycle):
 
 .. list-table::
    :header-rows: 1
