@@ -29,10 +29,10 @@ $(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/$(LEVEL)/config.mk f
                                 flow/$(LEVEL)/floorplan.tcl flow/outline.tcl flow/tracks.tcl $(PIN_ORDER)
 	$(PNR_RUN) -log $(LOG_DIR)/1_floorplan.log flow/$(LEVEL)/floorplan.tcl
 
-$(RESULTS_DIR)/2_place_global.odb: $(RESULTS_DIR)/1_floorplan.odb flow/$(LEVEL)/config.mk flow/global_place.tcl flow/scan.tcl
+$(RESULTS_DIR)/2_place_global.odb: $(RESULTS_DIR)/1_floorplan.odb flow/$(LEVEL)/config.mk flow/global_place.tcl flow/scan.tcl flow/spares.tcl
 	LOAD_STAGE=1_floorplan $(PNR_RUN) -log $(LOG_DIR)/2_place_global.log flow/global_place.tcl
 
-$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &: $(RESULTS_DIR)/2_place_global.odb flow/$(LEVEL)/config.mk flow/place.tcl flow/report.tcl
+$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &: $(RESULTS_DIR)/2_place_global.odb flow/$(LEVEL)/config.mk flow/place.tcl flow/report.tcl flow/spares.tcl
 	LOAD_STAGE=2_place_global $(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
 
 $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/4_cts.v &: $(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FUNC_SDC) \
