@@ -46,6 +46,13 @@ foreach area $open_areas {
 # FIRST PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -skip_routability
 
+# SPARE FLOPS
+set spare_field [expr {[info exists ::env(SPARE_FIELD)] && $::env(SPARE_FIELD) ne ""}]
+if {$spare_field} {
+  source $::env(FLOW_DIR)/spares.tcl
+  create_spare_flops
+}
+
 # SCAN CHAINS
 stitch_scan_chains $::env(REPORTS_DIR)/scan_chains.rpt
 

@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/report.tcl
 # shared one for fanout with edges that sign-off finds over the limit. A level with
 # TIE_SEPARATION set gives every tied input its own tie cell beside it instead.
 # The timing-driven placer buffers tie nets too, so those buffers and inverters go first and
-# each load is tied straight to a tie cell of its value.
+# each load is tied straight to a tie cell of its value. Tie cells of spares are left alone,
+# since each holds one spare input that a later change in metal takes over.
 proc constant_loads {net value} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -37,7 +38,7 @@ if {[info exists ::env(TIE_SEPARATION)] && $::env(TIE_SEPARATION) ne ""} {
   set constant_loads {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in {sg13g2_tiehi sg13g2_tielo}} {
+    if {$master in {sg13g2_tiehi sg13g2_tielo} && ![string match spare_* [$inst getName]]} {
       set value [expr {$master eq "sg13g2_tiehi"}]
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -67,6 +68,13 @@ if {[info exists ::env(TIE_SEPARATION)] && $::env(TIE_SEPARATION) ne ""} {
   repair_tie_fanout -separation $::env(TIE_SEPARATION)
 }
 
+# SPARE GATES
+set spare_field [expr {[info exists ::env(SPARE_FIELD)] && $::env(SPARE_FIELD) ne ""}]
+if {$spare_field} {
+  source $::env(FLOW_DIR)/spares.tcl
+  create_spare_gates
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
@@ -80,6 +88,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement
+if {$spare_field} {
+  report_spares $::env(REPORTS_DIR)/spares.rpt
+}
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement

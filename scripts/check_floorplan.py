@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_count import compare as compare_spares
+
 # TARGETS
 UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 1.0
@@ -574,6 +576,11 @@ def main():
     check_layers(placed, settings, arguments.flow_dir)
     print("SCAN")
     check_scan(placed)
+    print("SPARE CELLS")
+    try:
+        compare_spares(placed.components, settings, report)
+    except (KeyError, ValueError) as error:
+        report("spare plan", "unreadable", False, str(error))
 
     print(f"\n{len(failures)} failed" if failures else "\nfloorplan check passed")
     return 1 if failures else 0

@@ -58,11 +58,11 @@ pin-positions:
 # Every check runs even after one fails, so that a sign-off run shows all the misses.
 own-checks:
 	@failed=""; \
-	for check in scan-shift four-state clock-skew topmetal2 check-power-sources; do \
+	for check in scan-shift four-state clock-skew topmetal2 check-power-sources check-spares; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks passed: scan-shift four-state clock-skew topmetal2 check-power-sources"
+	echo "own checks passed: scan-shift four-state clock-skew topmetal2 check-power-sources check-spares"
 
 # SRAM PIN SLEW
 # The worst edge at an SRAM pin at each corner, read from the sign-off run's netlist and
@@ -102,3 +102,12 @@ signoff-classes:
 	  $(CHECK_OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) flow/signoff_classes.tcl > $(CHECK_DIR)/signoff_classes.log 2>&1 \
 	  || { tail -n 5 $(CHECK_DIR)/signoff_classes.log; exit 1; }
 	$(CHECK_PYTHON) scripts/path_classes.py $(CHECK_DIR)/signoff_slow_classes.rpt
+
+# SPARE CELLS
+# Spares by type in a layout against the plan's figures in the level's settings; a level
+# without SPARE_FIELD plans none and must have none.
+SPARE_COUNT_DEF ?= $(CHECK_BUILD)/final.def
+
+.PHONY: check-spares
+check-spares:
+	$(CHECK_PYTHON) scripts/spare_count.py --def $(SPARE_COUNT_DEF) --settings flow/$(LEVEL)/config.mk

@@ -13,6 +13,7 @@ import klayout.lay as lay
 # Name prefixes of the registers, clock gates and SRAMs that the synthesized netlist keeps.
 # Gates and repair buffers have plain numbered names and join the group of their neighbours.
 NAMED_GROUPS = [
+    ("spare_", "spare cells"),
     ("lane_0.", "lane 0"),
     ("lane_1.", "lane 1"),
     ("table_control.", "table control, APB"),
@@ -30,6 +31,7 @@ COLORS = {
     "table control, APB": 0x9b4fc0,
     "clock tree": 0xe02828,
     "other": 0x9a9a9a,
+    "spare cells": 0xf0b400,
 }
 SRAM_COLOR = 0x505860
 DIE_COLOR = 0xf2f2ee
@@ -229,7 +231,8 @@ def main():
         top.shapes(layer(pin_interface(name))).insert(box)
 
     # LEGEND
-    # Two rows under the die, laid out in pixels of the picture: cell groups, then pins and trunk.
+    # Rows under the die, laid out in pixels of the picture: cell groups, then pins and trunk,
+    # then the spare cells where the layout has them.
     micron_per_pixel = die_width * 1.09 / arguments.width
     swatch = 9 * micron_per_pixel
     rows = [
@@ -238,6 +241,8 @@ def main():
         [("pixel in", "pixel in"), ("drive out", "drive out"), ("APB", "APB"),
          ("clock, reset, scan", "clock, reset, scan"), ("clock trunk", "trunk")],
     ]
+    if counts["spare cells"]:
+        rows.append([("spare cells", "spare cells")])
     for row, entries in enumerate(rows):
         y = die_bottom - pin_depth - (18 + 18 * row) * micron_per_pixel
         x = die_left

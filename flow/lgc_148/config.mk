@@ -31,6 +31,23 @@ export CONTROL_BOX      := 150 100
 export PIX_VALID_ROOT   := sg13g2_buf_8
 export PIX_VALID_BRANCH := sg13g2_buf_4
 
+# SPARE CELLS
+# Clusters of spare gates at planned points and spare scan flops, dense over the drive bank
+# and its approach, the table controller's box and the APB slave, thin over the lanes.
+# A drive cluster holds the duty floor of one subpixel and one of each other type; every other
+# cluster holds one gate of each type. SPARE_CLUSTERS and SPARE_FLOPS give counts by area.
+export SPARE_FIELD        := 1
+export SPARE_MIX          := inv 1 buf 1 nand2 1 nor2 1 nand3 1 nor3 1 and2 1 or2 1 xor2 1 xnor2 1 mux2 1 a21oi 1 o21ai 1
+export SPARE_MIX_DRIVE    := nor3 3 nand3 1 nor2 2 and2 2 or2 2 inv 1 buf 1 nand2 1 xor2 1 xnor2 1 mux2 1 a21oi 1 o21ai 1
+export SPARE_CLUSTERS     := drive 12 control 4 apb 6 thin 40
+export SPARE_FLOPS        := drive 12 control 6 apb 8 thin 8
+export SPARE_FLOP         := sg13g2_sdfrbpq_1
+export SPARE_CLUSTER_SIZE := 40 30
+export SPARE_DRIVE_REACH  := 40
+export SPARE_APB_BOX      := 160 120
+export SPARE_THIN_PITCH   := 120 100
+export SPARE_MACRO_MARGIN := 25
+
 # REPAIR MARGINS
 # Repair aims 0.3 ns above zero before routing and 0.25 ns on the routed wires. At the
 # released margins (0 and 0.05 ns) the plan's layouts kept a few long nets in the colour sums
