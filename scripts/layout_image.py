@@ -96,7 +96,7 @@ def vote(group, open_cells, neighbours):
         changed = {}
         for name in open_cells:
             votes = collections.Counter(group[other] for other in neighbours[name]
-                                        if other in group and group[other] != "clock tree")
+                                        if other in group and group[other] not in ("clock tree", "spare cells"))
             if votes:
                 changed[name] = votes.most_common(1)[0][0]
         if not changed:
