@@ -563,12 +563,108 @@ built, each SRAM's clock pin is moved up the tree, one buffer at a time, until
 it arrives at least 0.1 ns before the mean arrival at its read registers at
 the slow corner. The read path gains what the pin gains. The SRAM's address
 and write-data paths lose the same, but they have several nanoseconds to
-spare, and their hold only gains. Seven of the ten pins move one level. After
-repair and routing every SRAM clock pin still arrives at least 0.076 ns before
-its read registers' mean, and the skew over all ``pix_clk`` sinks is 0.32 ns
-at slow, within the 0.6 ns limit.
+spare, and their hold only gains. With the spare field, five of the ten pins
+move one level, and after repair and routing every SRAM clock pin still
+arrives at least 0.123 ns before its read registers' mean. The skew over all
+``pix_clk`` sinks, the 26 spare flops among them, is 0.41 ns at slow, within
+the 0.6 ns limit (run spares-148). Note that the placement estimate can read
+a pin's lead too long where the tree feeds it over a long wire: a trial
+layout's lane 0 bank A read 0.137 ns ahead after the tree and 0.053 ns behind
+once extracted.
 
 Input ports get their buffers from ``buffer_ports`` only after the buffers
 that the placer put there are removed, since repair may later remove a
 placer's buffer and leave the port on logic. The ``pix_valid`` tree is kept
 as built.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries a field of spare cells, so that a late change can be made
+in metal alone. Revisions A and B have none. The field is turned on by
+``SPARE_FIELD`` in the grade's settings, which also hold every count below.
+
+- Spare flops are scan flops (``sg13g2_sdfrbpq_1``) made after the first
+  global placement and before the chains are stitched. The clock pin is on
+  the clock port's net of their domain, the scan enable on ``scan_en``, D on
+  a low tie and the reset on a high tie of their own. The stitcher then
+  chains them like any other flop, the tree takes them as sinks, and the final
+  global placement places them. They are not dont_touch, because the tree
+  builder stops at a dont_touch sink, so repair may give one a stronger drive.
+- Spare gates are made in the placement step after the tie clean-up, in
+  clusters. Every input has a low tie cell of its own beside the gate, and the
+  output is open. Gates and ties are fixed and dont_touch, so no repair or
+  legalization touches them, and the tie clean-up skips every tie whose name
+  starts with ``spare_``.
+- Every spare takes the prefix ``spare_``: ``spare_nor3_17``,
+  ``spare_flop_5``, ties ``spare_tie_N`` on nets ``spare_tie_N_net``.
+
+The first planned use is the duty floor of the ECO level, about ten gates per
+subpixel after the drive registers (three NOR3, one NAND3, two NOR2, two AND2
+and two OR2), 60 for the six subpixels, and 2 to 4 gates beside the APB
+slave's read data for the version. The rest of the mix covers a later fix of
+either kind, with or without state.
+
+.. list-table:: Spare field by area
+   :header-rows: 1
+
+   * - area
+     - where
+     - clusters
+     - gates
+     - flops
+   * - drive
+     - the drive bank (288 x 60 um) and 40 um below it, a grid of 6 x 2 cells
+     - 12 drive clusters
+     - 216
+     - 12 on ``pix_clk``
+   * - control
+     - the table controller's 150 x 100 um box, 2 x 2 cells
+     - 4 general clusters
+     - 52
+     - 6 on ``pix_clk``
+   * - APB
+     - a 160 x 120 um box centred on the APB slave's placed cells, 3 x 2 cells
+     - 6 general clusters
+     - 78
+     - 8 on ``apb_clk``
+   * - thin
+     - one cell of 120 x 100 um in each stretch of the lanes' channels,
+       centre bands, gap column and corridors with room, 25 um clear of the
+       SRAMs
+     - 40 general clusters
+     - 520
+     - 8 on ``pix_clk``
+
+A drive cluster holds the floor of one subpixel and one gate of each other
+type (18 gates), and a general cluster one gate of each of the 13 types:
+``inv``, ``buf``, ``nand2``, ``nor2``, ``nand3``, ``nor3``, ``and2``, ``or2``,
+``xor2``, ``xnor2``, ``mux2``, ``a21oi`` and ``o21ai``, all of the smallest
+drive. Two drive clusters per subpixel give twice the floor's need (36 NOR3,
+12 NAND3, 24 each of NOR2, AND2 and OR2), so the floor can take the nearest
+spares and still leave a second set for a repair. By type the field holds 86
+NOR3, 74 each of NOR2, AND2 and OR2, 62 of each other gate and 34 flops.
+
+The sizes follow from a first estimate of 2% of the grade's 45,300 cells:
+866 gates and 34 flops are 900 spares. The 2,010 tie cells come on top, one
+for each input, so that a change takes an input over without touching its
+neighbours. The field adds 25,256 um2 (8,510 of gates, 2,159 of flops and
+14,588 of ties), 4.1% of the released grade's cell area. We keep 40% of the
+gates dense where a late change is likeliest and spread the rest thinly: a
+register of either lane has a gate of each type within 107 um (median) and
+266 um at most.
+
+A cluster is laid out in row segments 40 um wide on every other row, each
+gate followed by its ties, so it fills at most half of the rows that it
+spans. Within its cell, a cluster goes where the placed cells leave the most
+room (cell area counted in 10 um bins). A trial run that put the clusters at
+the cells' centres dropped one into lane 0's colour-sum adder, and that sum
+signed off at +0.424 ns, against +0.651 ns for the grade once the clusters
+moved to the free spots. With the drive grid of 48 x 50 um, every duty bit's
+drive register lies within 34 um of a spare NOR3 and within 41 um of every
+type that the floor needs (run spares-148).
+
+The placement step writes the spare count by type against these figures
+(``reports/spares.rpt``) and stops on a difference. The floorplan check
+compares the placed layout, and ``make grade-check-spares`` the final one,
+which the own checks include.

@@ -145,3 +145,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 584,006 (A), 585,024 (B), 616,344 (grade)
      - `release-1.1 <release-1.1.rst>`_
+   * - spares-148
+     - grade with its spare field, GDS, whole sign-off
+     - +0.651 (func, slow)
+     - 0
+     - +0.121 (fast)
+     - 5
+     - 0
+     - 638,585, 25,256 of it spares and their ties
+     - `spares-148 <spares-148.rst>`_

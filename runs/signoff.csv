@@ -16,19 +16,19 @@ lgc,timed_endpoints,16150
 lgc,wire_length_um,2.49212e+06
 lgc_148,bench_latency_cycles,11
 lgc_148,bench_mpixel_per_s,297
-lgc_148,cell_area_um2,616344
+lgc_148,cell_area_um2,638585
 lgc_148,core_area_um2,2.35669e+06
 lgc_148,die_area_um2,2.42514e+06
 lgc_148,excepted_endpoints,1406
 lgc_148,exceptions,17
-lgc_148,hold_slack_ns,0.099328
+lgc_148,hold_slack_ns,0.121175
 lgc_148,max_delays_ns,34.006
 lgc_148,period_ns,6.734
-lgc_148,power_mw,46.0497
-lgc_148,setup_slack_ns,0.613212
+lgc_148,power_mw,46.026
+lgc_148,setup_slack_ns,0.650765
 lgc_148,synth_cells,34298
-lgc_148,timed_endpoints,16150
-lgc_148,wire_length_um,2.54056e+06
+lgc_148,timed_endpoints,16218
+lgc_148,wire_length_um,2.4925e+06
 lgc_revb,bench_latency_cycles,11
 lgc_revb,bench_mpixel_per_s,275.03
 lgc_revb,cell_area_um2,585024
