@@ -30,6 +30,7 @@ include tools/flow_checks.mk
 ifeq ($(LEVEL),lgc)
 include tools/eco.mk
 endif
+include tools/eco_grade.mk
 include tools/views.mk
 
 # THE GRADE
