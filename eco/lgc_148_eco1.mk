@@ -23,11 +23,6 @@ export ECO1_FLOOR_GATES := n1 nor3 {d11 d10 d9} n2 nor3 {d8 d7 d6} n3 nor3 {d5 d
                            nz nand3 {n1 n2 n3} w or2 {nz d2} out1 and2 {d1 w} out0 and2 {d0 w} \
                            nlo nor2 {d1 d0} m nor2 {nz nlo} out2 or2 {d2 m}
 
-# VERSION
-# The read path's bits 8 and 9 as spare gates, with inputs p8 and p9 (the old bits) and busy:
-# out8 = p8 & busy and out9 = p9 | (p8 & ~busy).
-export ECO1_ID_GATES := idle_n inv {busy} idle and2 {p8 idle_n} out9 or2 {p9 idle} out8 and2 {p8 busy}
-
 # MASKS
 # Masks that the ECO may change, by the names of the kit's layer table.
 ECO1_MASKS := Metal1.drawing Via1.drawing Metal2.drawing Via2.drawing Metal3.drawing

@@ -222,6 +222,9 @@ set upper_wires {}
 set kept {}
 set carried {}
 proc note_tap {net upper cut} {
+  if {$net in $::touched_nets} {
+    return
+  }
   lappend ::touched_nets $net
   if {[llength $upper] > 0} {
     lappend ::upper_wires [list $net $upper [expr {$cut ? "carried" : "kept"}]]
@@ -291,55 +294,118 @@ foreach lane {0 1} {
 }
 
 # VERSION
-# ID[15:8] reads 2 in place of 1. While the slave is not busy, prdata[8] carries the
-# identity register's read and prdata[9] is 0, so the new bit 8 keeps only the busy half of
-# the old one, and the new bit 9 adds the idle half of the old bit 8 to the old bit 9.
-# ECO1_ID_GATES maps it as the floor is mapped, with inputs p8, p9 (the old bits) and busy.
+# ID[15:8] reads 2 in place of 1. The read data is an input-to-output path on the APB budget
+# with about 0.3 ns to spare, less than any spare gate in series costs there, so the version
+# is changed on the register side of the read logic and uses no spare. The cone of prdata[8]
+# gives busy ? finish_data[8] : identity, and that of prdata[9] busy & finish_data[9], each
+# qualified by the completed read. Their finish_data inputs are exchanged, and so are their
+# ports: the old bit 8 logic now drives prdata[9] from finish_data[9], and the old bit 9
+# logic prdata[8] from finish_data[8].
 puts $report "\nVERSION"
-set id_points {}
-set nets [dict create]
-set id_loads [dict create]
+
+# Register outputs, and the nets that buffers copy them to
+proc register_nets {pattern} {
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [plain_name $inst]] && [$inst findITerm Q] ne "NULL"} {
+      set nets [list [[$inst findITerm Q] getNet]]
+      for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
+            lappend nets [[output_pin $load] getNet]
+          }
+        }
+      }
+      return [list $inst $nets]
+    }
+  }
+  utl::error ECO 17 "No register $pattern"
+}
+
+# Input pins in the fan-in of a gate, back to registers and ports, each with the gate at
+# which it enters. A pin qualifies only where its gate's output reaches the cone's root
+# through single loads, so that a change there reaches no other output.
+proc cone_inputs {root} {
+  set pins {}
+  set gates [list $root]
+  for {set index 0} {$index < [llength $gates]} {incr index} {
+    set gate [lindex $gates $index]
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend pins $iterm
+      set driver [signal_driver [$iterm getNet]]
+      if {$driver eq ""} {
+        continue
+      }
+      set source [$driver getInst]
+      set net [$driver getNet]
+      if {[$source findITerm CLK] eq "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0
+          && $source ni $gates} {
+        lappend gates $source
+      }
+    }
+  }
+  return $pins
+}
+
+set chains [dict create]
+set data [dict create]
 foreach bit {8 9} {
   lassign [port_chain "apb_prdata\[$bit\]"] logic chain
   lassign [chain_tap $chain] net load upper
-  note_tap $net $upper 1
-  dict set nets p$bit $net
-  dict set id_loads $bit $load
-  lappend id_points [location_um [[signal_driver $net] getInst]]
-}
-set busy_register ""
-foreach inst [$block getInsts] {
-  if {[string match "apb_slave.busy\$*" [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
-    set busy_register $inst
+  if {[llength $upper] > 0} {
+    utl::error ECO 19 "Read data net [$net getName] has wire on [join $upper {, }]"
   }
+  lappend touched_nets $net
+  dict set chains $bit [list $net $load]
+  dict set data $bit [register_nets "apb_slave.finish_data\\\[$bit\\\]\$*"]
+  dict set logic_gates $bit $logic
 }
-if {$busy_register eq ""} {
-  utl::error ECO 17 "No register apb_slave.busy"
+foreach bit {8 9} other {9 8} {
+  set own [lindex [dict get $data $bit] 1]
+  set foreign [lindex [dict get $data $other] 1]
+  set found {}
+  foreach iterm [cone_inputs [dict get $logic_gates $bit]] {
+    if {[$iterm getNet] in $foreign} {
+      utl::error ECO 20 "The cone of prdata\[$bit\] also reads finish_data\[$other\]"
+    }
+    if {[$iterm getNet] in $own} {
+      lappend found $iterm
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error ECO 25 "The cone of prdata\[$bit\] reads finish_data\[$bit\] at [llength $found] single-load pins, not one"
+  }
+  dict set data_pins $bit [lindex $found 0]
 }
-set busy_net [[$busy_register findITerm Q] getNet]
-note_tap $busy_net [upper_layers $busy_net] 0
-dict set nets busy $busy_net
-set id_center [list [expr {([lindex $id_points 0 0] + [lindex $id_points 1 0]) / 2}] [expr {([lindex $id_points 0 1] + [lindex $id_points 1 1]) / 2}]]
+foreach bit {8 9} other {9 8} {
+  set iterm [dict get $data_pins $bit]
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set new [lindex [dict get $data $other] 1 0]
+  note_tap $old [upper_layers $old] 0
+  note_tap $new [upper_layers $new] 0
+  $iterm disconnect
+  $iterm connect $new
+  puts $report [format "%-18s %-16s %s" [$inst getName] [[$inst getMaster] getName] \
+    "[[$iterm getMTerm] getName] from [$old getName] to [$new getName]"]
+}
 
-set id_registers [list $busy_register]
-foreach inst [$block getInsts] {
-  if {[regexp {^apb_slave\.(decode_identity|finish_data\[[89]\])\$} [plain_name $inst]] && [$inst findITerm Q] ne "NULL"} {
-    lappend id_registers $inst
-  }
+# Port exchange. Port nets keep their port's name.
+lassign [dict get $chains 8] net8 load8
+lassign [dict get $chains 9] net9 load9
+$load8 disconnect
+$load9 disconnect
+$load8 connect $net9
+$load9 connect $net8
+if {[$net8 getName] eq [$load8 getName] && [$net9 getName] eq [$load9 getName]} {
+  $net8 rename eco1_prdata_exchange
+  $net9 rename [$load8 getName]
+  $net8 rename [$load9 getName]
 }
-foreach {name type inputs} $::env(ECO1_ID_GATES) {
-  set inst [take_spare $type $id_center]
-  dict set nets $name [connect_gate $inst [lmap input $inputs {dict get $nets $input}] eco1_prdata_$name]
-  lappend used_spares $inst
-  set place [location_um $inst]
-  set distances [lmap register $id_registers {distance_um $place [location_um $register]}]
-  puts $report [format "%-18s %-6s %-16s %8.1f %8.1f %5d to %4d  %s" [$inst getName] $type \
-    "prdata $name" {*}$place [tcl::mathfunc::round [tcl::mathfunc::min {*}$distances]] \
-    [tcl::mathfunc::round [tcl::mathfunc::max {*}$distances]] [lmap register $id_registers {regsub {\$.*} [plain_name $register] ""}]]
-}
-foreach bit {8 9} {
-  move_load [dict get $id_loads $bit] [dict get $nets out$bit]
-}
+puts $report "[$load8 getName] now from [[[signal_driver $net9] getInst] getName], [$load9 getName] from [[[signal_driver $net8] getInst] getName]"
 
 # WIRES
 set touched_nets [lsort -unique $touched_nets]
