@@ -239,8 +239,9 @@ proc note_tap {net upper cut} {
 # DUTY FLOOR
 # Each subpixel's duty (drive[11:0] of its R10 register) leaves as 4 where it is 1, 2 or 3.
 # ECO1_FLOOR_GATES maps it gate by gate: name, type and inputs, where dN is duty bit N and
-# out0 to out2 drive the three low bits. Every gate takes the free spare of its type nearest
-# the subpixel's chains.
+# out0 to out2 drive the three low bits. The first gate takes the free spare of its type
+# nearest the subpixel's chains, and every other gate the one nearest that first spare, so
+# that a subpixel keeps to one cluster where the cluster has the types.
 puts $report "DUTY FLOOR"
 puts $report [format "%-18s %-6s %-16s %17s %12s  %s" spare type function "place (um)" "to registers" "duty bits served"]
 foreach lane {0 1} {
@@ -271,8 +272,12 @@ foreach lane {0 1} {
       dict set nets $name [lindex $tap 0]
       dict set cones $name [list $name]
     }
+    set anchor ""
     foreach {name type inputs} $::env(ECO1_FLOOR_GATES) {
-      set inst [take_spare $type $center]
+      set inst [take_spare $type [expr {$anchor eq "" ? $center : [location_um $anchor]}]]
+      if {$anchor eq ""} {
+        set anchor $inst
+      }
       set input_nets [lmap input $inputs {dict get $nets $input}]
       set cone [lsort -unique [concat {*}[lmap input $inputs {dict get $cones $input}]]]
       dict set cones $name $cone
