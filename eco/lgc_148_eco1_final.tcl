@@ -6,6 +6,10 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(RESULTS_DIR)/final.def
 
 # CHECKS
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/final_antenna.rpt]
+if {$antenna_nets > 0} {
+  utl::error ECO 33 "$antenna_nets nets break the antenna rules (final_antenna.rpt)"
+}
 if {[info exists ::env(ECO1_FINAL_HOOK)] && $::env(ECO1_FINAL_HOOK) ne ""} {
   source $::env(ECO1_FINAL_HOOK)
 }
