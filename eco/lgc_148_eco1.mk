@@ -13,7 +13,7 @@ export ECO1_TOP_LAYER := Metal3
 export ECO1_HOLE_MARGIN := 1.0
 
 # Patches tried before a shut-in spare pin stops the level
-ECO1_ATTEMPTS := 3
+ECO1_ATTEMPTS := 8
 
 # DUTY FLOOR
 # One subpixel's floor as spare gates: name, type and inputs (dN is duty bit N). out0 to out2
