@@ -24,17 +24,23 @@ def main():
         return 1
 
     # The first shape on the layer in the cells that the top cell places
-    shift = db.DTrans(arguments.offset[0], arguments.offset[1])
+    found = None
     for cell_index in sorted(layout.top_cell().called_cells()):
         cell = layout.cell(cell_index)
         for shape in cell.shapes(index).each():
-            before = shape.dbox
-            shape.transform(shift)
-            print(f"moved a shape of {arguments.layer} in {cell.name} from {before} to {shape.dbox}")
-            layout.write(arguments.target)
-            return 0
-    print(f"no shape on {arguments.layer} below the top cell", file=sys.stderr)
-    return 1
+            found = (cell, shape)
+            break
+        if found:
+            break
+    if not found:
+        print(f"no shape on {arguments.layer} below the top cell", file=sys.stderr)
+        return 1
+    cell, shape = found
+    before = shape.dbox
+    shape.transform(db.DTrans(arguments.offset[0], arguments.offset[1]))
+    print(f"moved a shape of {arguments.layer} in {cell.name} from {before} to {shape.dbox}")
+    layout.write(arguments.target)
+    return 0
 
 
 if __name__ == "__main__":
