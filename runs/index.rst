@@ -145,3 +145,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 584,006 (A), 585,024 (B), 616,344 (grade)
      - `release-1.1 <release-1.1.rst>`_
+   * - eco1-layout
+     - grade with spares, metal-only ECO to GDS, flow timing (sign-off not run)
+     - +0.303 (func, slow)
+     - 0
+     - +0.118 (fast)
+     - held-net routing of 280 nets
+     - 0 (router check)
+     - 638,585, unchanged
+     - `eco1-layout <eco1-layout.rst>`_
