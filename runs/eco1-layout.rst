@@ -179,7 +179,7 @@ tries on the spares branch's first layout led there:
   routing was clean, but the Metal4 and Via3 shapes of 15 nets were gone, so
   both masks changed.
 - Wires kept and the top routing layer at Metal3: the router routes a net with
-  wire above its top layer anew (DRT-9675), with the same loss.
+  wire above its top layer anew, with the same loss.
 - Wires kept, top layer at Metal5, the changed nets asked to stay below Metal4:
   seven tapped nets got a new Via3 on their Metal4 trunks.
 - As before, with Via3 and Via4 blocked in the scratch session everywhere but at
