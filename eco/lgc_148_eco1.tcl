@@ -327,9 +327,9 @@ proc register_nets {pattern} {
   utl::error ECO 17 "No register $pattern"
 }
 
-# Input pins in the fan-in of a gate, back to registers and ports, each with the gate at
-# which it enters. A pin qualifies only where its gate's output reaches the cone's root
-# through single loads, so that a change there reaches no other output.
+# Input pins in the fan-in of a gate, back to registers and ports. The walk passes a gate
+# only where its output has no other load, so that a change at any pin found reaches no
+# other output.
 proc cone_inputs {root} {
   set pins {}
   set gates [list $root]
