@@ -56,7 +56,7 @@ def main():
     # Cells are matched by name. A shape that only one side has counts against its layer; an
     # instance that only one side has counts against every layer of its cell's subtree.
     differences = {}
-    current = {"cell": None, "layer": None}
+    current = {"layer": None}
     layers = {"a": subtree_layers(start), "b": subtree_layers(changed)}
 
     def count(key, number=1):
@@ -73,7 +73,6 @@ def main():
         return record
 
     diff = db.LayoutDiff()
-    diff.on_begin_cell = lambda cell_a, cell_b: current.update(cell=cell_a or cell_b)
     diff.on_begin_layer = lambda info, index_a, index_b: current.update(layer=info)
     for event in ("polygon", "path", "box", "edge", "text"):
         for side in ("a", "b"):
@@ -87,7 +86,7 @@ def main():
 
     # A mask is the merged geometry of its layer, so shapes that differ only in how they are
     # cut up change nothing. Each layer with a difference is checked by XOR of the two
-    # merged layers, in deep mode across the hierarchy.
+    # merged layers, in deep mode across the hierarchy. Texts are no part of a mask.
     store = db.DeepShapeStore()
     store.threads = arguments.threads
     masks = {}
