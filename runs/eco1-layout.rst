@@ -194,6 +194,11 @@ the held nets' vias. On the spliced DEF the router's own rule check finds 0
 violations, the wiring check 0 opens or dangling wires and ``check_antennas`` 0
 nets. Metal4 and Via3 did not need to open.
 
+Against the grade's ``final.def``, the ECO's has the same components, pins and
+special nets, the same entry for each of the 47,641 nets that it does not
+change, and for the six nets with kept wire the same statements on Metal4,
+Metal5, Via3 and Via4.
+
 Masks
 -----
 
