@@ -154,3 +154,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 638,585, 25,256 of it spares and their ties
      - `spares-148 <spares-148.rst>`_
+   * - eco1-layout
+     - grade with spares, metal-only ECO to GDS, flow timing (sign-off not run)
+     - +0.303 (func, slow)
+     - 0
+     - +0.118 (fast)
+     - held-net routing of 280 nets
+     - 0 (router check)
+     - 638,585, unchanged
+     - `eco1-layout <eco1-layout.rst>`_
