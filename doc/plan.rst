@@ -668,3 +668,41 @@ The placement step writes the spare count by type against these figures
 (``reports/spares.rpt``) and stops on a difference. The floorplan check
 compares the placed layout, and ``make grade-check-spares`` the final one,
 which the own checks include.
+
+Metal-only ECO of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Level ``lgc_148_eco1`` is the grade with two late changes made in metal
+alone: the duty floor (a duty of 1 to 3 leaves as 4) and ``ID[15:8]`` at
+``0x02``. The RTL and model changes are patches in ``eco/lgc_148_eco1/`` that
+make applies to copies in the level's build folder, so revisions A, B and the
+grade keep their sources and netlists. The patched RTL, synthesized at
+6.734 ns, is the netlist that sign-off proves the layout equal to.
+
+The floor follows R10, between each drive register and its pin, in the RTL
+and in the layout alike, so equivalence stays register by register and the
+held drive word is floored too. The drive outputs had +2.1 ns at slow, and
+the path from R9 to R10 was not measured as a class of its own, so the output
+side was the safer place. Each subpixel takes ten spares of its drive
+cluster::
+
+    nz   = |duty[11:3]                      three NOR3 and a NAND3
+    out2 = duty[2] | (~nz & (duty[1] | duty[0]))   two NOR2 and an OR2
+    out1 = duty[1] & (nz | duty[2])         an OR2 and an AND2
+    out0 = duty[0] & (nz | duty[2])         an AND2
+
+The version needs no spare. The read data's cones for bits 8 and 9 compute
+``busy ? finish_data[8] : decode_identity`` and ``busy & finish_data[9]``, so
+exchanging the two ``finish_data`` pins and the two port buffers' outputs
+gives ``0x02`` on an identity read and the same data otherwise. Gates in
+series there cost 0.24 to 0.38 ns each on a path with +0.30 ns.
+
+``make eco1`` runs the patch on a copy of the grade's routed database. No
+cell is added, removed, resized or moved; a used spare's tie cells stay with
+their outputs unloaded. The router on a routed database moves neighbours and
+clock trunks, and cannot lower its top layer there, so the changed nets are
+routed in a session of their own in which every other net is special wiring,
+on Metal1 to Metal3, and their wiring is spliced into the patched DEF. Via3
+and every layer above are held by the sign-off configuration's frozen
+layers, and ``make eco1-compare-gds`` compares the two GDS mask by mask. Run
+eco1-layout gives the spares used, the nets rerouted and the masks changed.

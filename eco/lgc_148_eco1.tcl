@@ -273,11 +273,13 @@ foreach lane {0 1} {
       dict set cones $name [list $name]
     }
     set anchor ""
+    set gates [dict create]
     foreach {name type inputs} $::env(ECO1_FLOOR_GATES) {
       set inst [take_spare $type [expr {$anchor eq "" ? $center : [location_um $anchor]}]]
       if {$anchor eq ""} {
         set anchor $inst
       }
+      dict set gates $name $inst
       set input_nets [lmap input $inputs {dict get $nets $input}]
       set cone [lsort -unique [concat {*}[lmap input $inputs {dict get $cones $input}]]]
       dict set cones $name $cone
@@ -290,10 +292,22 @@ foreach lane {0 1} {
         [tcl::mathfunc::round [tcl::mathfunc::max {*}$distances]] [lsort -dictionary $cone]]
     }
 
-    # The low bits' loads on the port side move to the floor's outputs.
+    # The low bits' loads on the port side move to the floor's outputs. Where the tap is the
+    # port's own net, a spare buffer drives the port, since a port must not meet a gate.
     foreach bit {0 1 2} {
       lassign [dict get $taps d$bit] net load
-      move_load $load [dict get $nets out$bit]
+      set output [dict get $nets out$bit]
+      if {[$load getTypeName] eq "dbBTerm"} {
+        set gate [dict get $gates out$bit]
+        set inst [take_spare buf [location_um $gate]]
+        set output [connect_gate $inst [list $output] eco1_lane${lane}_color${color}_port$bit]
+        lappend used_spares $inst
+        set place [location_um $inst]
+        set distance [distance_um $place [location_um [dict get $registers d$bit]]]
+        puts $report [format "%-18s %-6s %-16s %8.1f %8.1f %5d to %4d  %s" [$inst getName] buf \
+          "lane $lane c$color port$bit" {*}$place [tcl::mathfunc::round $distance] [tcl::mathfunc::round $distance] d$bit]
+      }
+      move_load $load $output
     }
   }
 }
