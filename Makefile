@@ -72,7 +72,7 @@ include scripts/checks.mk
 SIGNOFF_FLAGS ?=
 LEVELS := lgc lgc_revb $(GRADE) $(ECO1)
 
-signoff: gds revb views grade-gds grade-views eco1-sources eco1-synth
+signoff: gds revb views grade-gds grade-views eco1-sources eco1-synth eco1 eco1-compare-gds
 	status=0; pids=""; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
