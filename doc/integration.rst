@@ -159,6 +159,48 @@ registers stand beside the west-middle pins.
    pins. Drawn by ``scripts/layout_image.py`` from the DEF of run
    signoff-148.
 
+Metal-only ECO of the grade
+---------------------------
+
+Level ``lgc_148_eco1`` is the grade with the duty floor of the interface
+specification and ``ID[15:8]`` at ``0x02``, made in metal alone on the grade's
+routed layout with its spare cells. Its die, pins, pin order, clock tree,
+cells and their places equal the grade's, and so do its budgets and limits.
+Only four masks differ from the grade's GDS (``make eco1-compare-gds``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask
+     - GDS layer
+     - changed
+   * - Metal1
+     - 8/0
+     - no (new Via1 landings only, merged shape unchanged)
+   * - Via1
+     - 19/0
+     - yes
+   * - Metal2
+     - 10/0
+     - yes
+   * - Via2
+     - 29/0
+     - yes
+   * - Metal3
+     - 30/0
+     - yes
+   * - Via3 and every layer above
+     - 
+     - no, held by sign-off's frozen layers
+
+The base layers (Activ, GatPoly, contacts and implants) are unchanged, so a
+stepping with this ECO reuses the grade's base masks. ``make grade-views``
+writes the level's views into ``build/lgc_148_eco1/views/`` (the same files as
+the grade's) and reads them back into
+``build/lgc_148_eco1/reports/views_check.rpt``. The drive outputs keep their
+3.27 ns budget with less margin than the grade's, because the floor adds two
+to four gates between each drive register and its pin.
+
 Resets
 ------
 

@@ -29,6 +29,21 @@ lgc_148,setup_slack_ns,0.650765
 lgc_148,synth_cells,34298
 lgc_148,timed_endpoints,16218
 lgc_148,wire_length_um,2.4925e+06
+lgc_148_eco1,bench_latency_cycles,11
+lgc_148_eco1,bench_mpixel_per_s,297
+lgc_148_eco1,cell_area_um2,638585
+lgc_148_eco1,core_area_um2,2.35669e+06
+lgc_148_eco1,die_area_um2,2.42514e+06
+lgc_148_eco1,excepted_endpoints,1406
+lgc_148_eco1,exceptions,17
+lgc_148_eco1,hold_slack_ns,0.121175
+lgc_148_eco1,max_delays_ns,34.006
+lgc_148_eco1,period_ns,6.734
+lgc_148_eco1,power_mw,46.0474
+lgc_148_eco1,setup_slack_ns,0.650765
+lgc_148_eco1,synth_cells,34446
+lgc_148_eco1,timed_endpoints,16218
+lgc_148_eco1,wire_length_um,2.4966e+06
 lgc_revb,bench_latency_cycles,11
 lgc_revb,bench_mpixel_per_s,275.03
 lgc_revb,cell_area_um2,585024

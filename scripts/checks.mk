@@ -103,16 +103,6 @@ signoff-classes:
 	  || { tail -n 5 $(CHECK_DIR)/signoff_classes.log; exit 1; }
 	$(CHECK_PYTHON) scripts/path_classes.py $(CHECK_DIR)/signoff_slow_classes.rpt
 
-# RECORD
-# Renews the record's rows of each level in RECORD_LEVELS from its last whole sign-off run.
-RECORD_LEVELS ?= $(LEVEL)
-
-.PHONY: record
-record:
-	set -e; for name in $(RECORD_LEVELS); do \
-	  $(CHECK_PYTHON) scripts/record_figures.py build/signoff/$$name/report.json --record runs/signoff.csv; \
-	done
-
 # SPARE CELLS
 # Spares by type in a layout against the plan's figures in the level's settings; a level
 # without SPARE_FIELD plans none and must have none.
