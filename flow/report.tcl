@@ -103,7 +103,6 @@ proc report_path_classes {stage} {
     report_path_class $channel "lane $lane multiplier R2 to R3" -from [all_registers] -to [get_cells lane_$lane.cross_correction.product_*_r3*]
     report_path_class $channel "lane $lane color sum R3 to R4" -from [all_registers] -to [get_cells lane_$lane.cross_correction.color_sum_r4*]
     report_path_class $channel "lane $lane interpolation R8 to R9" -from [all_registers] -to [get_cells lane_$lane.duty*.interpolation.product_*_r9*]
-    report_path_class $channel "lane $lane add, round and clamp R9 to R10" -from [all_registers] -to [get_cells lane_$lane.duty*.interpolation.drive*]
   }
   report_path_class $channel "pix_valid" -from [get_ports pix_valid]
   report_path_class $channel "pixel inputs" -from [get_ports {pix_data[*] pix_line_start pix_frame_start}]
