@@ -103,6 +103,17 @@ signoff-classes:
 	  || { tail -n 5 $(CHECK_DIR)/signoff_classes.log; exit 1; }
 	$(CHECK_PYTHON) scripts/path_classes.py $(CHECK_DIR)/signoff_slow_classes.rpt
 
+# The same classes' worst hold paths at the fast corner.
+.PHONY: signoff-classes-hold
+signoff-classes-hold:
+	@mkdir -p $(CHECK_DIR)
+	SIGNOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" SIGNOFF_LIBS="$(SIGNOFF_LIBS_fast)" \
+	  SIGNOFF_NETLIST=$(SIGNOFF_RUN)/layout/final.v SIGNOFF_SPEF=$(SIGNOFF_RUN)/parasitics/$(SIGNOFF_SPEF_fast).spef \
+	  SIGNOFF_SDC=$(firstword $(FUNC_SDC)) REPORTS_DIR=$(CHECK_DIR) REPORT_PATH_CLASSES=1 SIGNOFF_PATH_DELAY=min \
+	  $(CHECK_OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) flow/signoff_classes.tcl > $(CHECK_DIR)/signoff_classes_hold.log 2>&1 \
+	  || { tail -n 5 $(CHECK_DIR)/signoff_classes_hold.log; exit 1; }
+	$(CHECK_PYTHON) scripts/path_classes.py $(CHECK_DIR)/signoff_fast_hold_classes.rpt
+
 # SPARE CELLS
 # Spares by type in a layout against the plan's figures in the level's settings; a level
 # without SPARE_FIELD plans none and must have none.

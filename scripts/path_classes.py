@@ -37,6 +37,10 @@ def main():
     scratch = options.report.with_suffix(".section")
     print(f"{'class':<58} {'slack':>7}  {'endpoint':<50} largest stage")
     for name, lines in read_sections(options.report):
+        # Crossings have no hold check, and the timer says so in the section.
+        if any(line.strip() == "No paths found." for line in lines):
+            print(f"{name:<58} {'-':>7}  no path")
+            continue
         scratch.write_text("".join(lines))
         paths = read_paths(scratch)
         path = min(paths, key=lambda entry: entry["slack"])
