@@ -330,3 +330,76 @@ antenna, IR drop, DRC and LVS, which wrote the level's rows of
 
 The frozen figures are 0 cells added, removed, resized and moved, and 286 nets
 rerouted. The whole run of every check is the release run (release-1.2).
+
+Path classes at sign-off
+------------------------
+
+Worst setup at slow and worst hold at fast of each class, on the netlists and
+extracted parasitics of release-1.2's sign-off runs (``make
+grade-signoff-classes`` and ``make grade-signoff-classes-hold`` with
+``SIGNOFF_RUN`` at each level's run), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup, grade
+     - setup, ECO
+     - hold, grade
+     - hold, ECO
+   * - SRAM reads (worst of ten)
+     - +0.651
+     - +0.651
+     - +1.668
+     - +1.668
+   * - multipliers R2 to R3 (lane 0, lane 1)
+     - +1.090, +0.983
+     - +1.090, +0.983
+     - +0.147, +0.150
+     - +0.147, +0.150
+   * - colour sums R3 to R4
+     - +0.656, +0.680
+     - +0.656, +0.680
+     - +0.175, +0.178
+     - +0.175, +0.178
+   * - interpolation R8 to R9
+     - +1.287, +1.294
+     - +1.287, +1.294
+     - +0.153, +0.157
+     - +0.153, +0.157
+   * - add, round and clamp R9 to R10
+     - +1.030, +0.846
+     - +1.030, +0.852
+     - +0.146, +0.132
+     - +0.145, +0.133
+   * - drive outputs
+     - +2.229
+     - +0.815
+     - +0.178
+     - +0.179
+   * - ``pix_valid``, pixel inputs
+     - +1.603, +2.013
+     - +1.603, +2.013
+     - +0.208, +0.203
+     - +0.208, +0.203
+   * - APB ports (read data included)
+     - +0.713
+     - +0.712
+     - +0.208
+     - +0.208
+   * - crossings, APB to pixel and back
+     - +3.774, +4.440
+     - +3.774, +4.440
+     - no hold path
+     - no hold path
+   * - all
+     - +0.651
+     - +0.651
+     - +0.119
+     - +0.119
+
+Only the drive outputs move: the floor's two to four gates take 1.4 ns of
+their 2.2 ns. The worst drive path now ends at ``drv_data[17]`` from lane 0
+colour 1's bit 3 through the floor. The worst R9 to R10 hold paths start at
+spare flops, whose Q feeds the next scan input. Sign-off itself reads hold
++0.121 ns at fast for both levels.

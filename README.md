@@ -13,15 +13,17 @@ takes the standard 2200 x 1125 timing at 120 Hz.
 
 ## Status
 
-**Release 1.1 is signed off.** A clean clone of commit ee83ebb, built from
+**Release 1.2 is signed off.** A clean clone of commit RELEASE_COMMIT, built from
 an empty folder with `make signoff SIGNOFF_FLAGS=--release`, gave SIGNOFF
-PASS with the release bars on all three levels (revision A 30 checks,
-revision B 31 with the frozen check, the 148.5 MHz grade 30), the own checks
-passed on each, and every main figure lay within 2% of `runs/signoff.csv`,
-in 21 minutes 44 seconds ([release-1.1](runs/release-1.1.rst)). Revisions A
-and B rebuilt to the same final layouts as release 1.0.
+PASS with the release bars on all four levels (revision A 30 checks,
+revision B 31 with the frozen check, the 148.5 MHz grade 30, its ECO level
+31 with the frozen check), the own checks passed on each, and every main
+figure lay within 2% of `runs/signoff.csv`, in RELEASE_TIME
+([release-1.2](runs/release-1.2.rst)). Revisions A and B rebuilt to the same
+final layouts as release 1.0.
 
-- **RTL freeze** is at commit 87e7d2e; the grade changed no RTL.
+- **RTL freeze** is at commit 87e7d2e. The released RTL is unchanged; the ECO
+  level's RTL change is a patch in `eco/lgc_148_eco1/`.
 - **Revision A** has its drive pins on the upper half of the east edge
   (`flow/lgc/pins_reva.txt`) and 2.55 ns pixel budgets. It rebuilds to the
   same layout as release 1.0.
@@ -36,11 +38,21 @@ and B rebuilt to the same final layouts as release 1.0.
   the table controller beside the west-middle pins with a buffer tree on
   `pix_valid`, and each SRAM read register under its pin
   ([place-148-1](runs/place-148-1.rst), [signoff-148](runs/signoff-148.rst)).
+  Since release 1.2 it carries a field of 866 spare gates and 34 spare scan
+  flops, dense over the drive bank, the APB slave and the table controller
+  and thin over the lanes ([spares-148](runs/spares-148.rst)).
+- **The grade's ECO level** `lgc_148_eco1` (`signoff/lgc_148_eco1.toml`,
+  `eco/lgc_148_eco1.tcl`) adds the duty floor (a duty of 1 to 3 leaves as 4)
+  and `ID[15:8]` = `0x02` in metal alone on the grade's routed layout. It uses
+  63 spares (18 NOR3, 6 NAND3, 12 each of NOR2, AND2 and OR2, 3 buffers) and
+  leaves 837; no cell is added, removed, resized or moved, 286 nets are
+  rerouted on Metal1 to Metal3, and only the Via1, Metal2, Via2 and Metal3
+  masks differ from the grade's ([eco1-layout](runs/eco1-layout.rst)).
 - `make views` writes the hand-off views of both revisions and `make
-  grade-views` those of the grade, each read back; the integration notes list
-  them.
+  grade-views` those of the grade and its ECO level, each read back; the
+  integration notes list them.
 - CI (`.ci/run`, which runs `make test`) passed from a clean clone of
-  ee83ebb with an empty `HOME` in 5 minutes 36 seconds.
+  CI_COMMIT with an empty `HOME` in CI_TIME.
 
 ## Targets and results
 
@@ -118,23 +130,48 @@ signoff-148):
 - IR drop assumes a top-level TopMetal2 grid at a 100 um pitch per rail that
   feeds every strap crossing; the top level's own drop is not included.
 - The first global route still reports 2 tracks of overflow in revision A
-  and 20 tracks in the grade, on edges with free tracks; detailed routing
+  and 5 tracks in the grade with its spares, on edges with free tracks; detailed routing
   ends with no violation.
 - The grade's tree step puts each SRAM clock pin 0.1 ns ahead of its read
   registers on placement estimates; after repair and routing the least lead
-  is 0.076 ns. The step has no margin of its own beyond that.
+  is 0.123 ns with the spare field (0.076 ns at release 1.1). The step has no
+  margin of its own, and a first layout with the spare flops bunched in the
+  south lost the lead on three pins (run spares-148).
 - The grade ties each of its 5,146 tied inputs to a tie cell of its own,
   because the layout tool reports no edge on a shared tie net; that costs
   about 37,000 um2 of cells. The multipliers are left to the placer: clusters
   and fixed tiles for them lost timing or failed to legalize.
 
+- The grade's spare field costs 25,256 um2 of cells (4.1% of the released
+  grade's cell area), 14,588 of it in 2,010 tie cells, one for each spare
+  input. Its mix and places were judged by one change, the duty floor, which
+  took 63 of the 900 spares; nothing yet shows how well the thin field over
+  the lanes serves a fix inside the datapath.
+- The duty floor takes the drive outputs from +2.229 to +0.815 ns of setup
+  at slow (path classes of the recording run of eco1-layout). A later change
+  on the same outputs has that much left.
+- The version change exchanges two inputs of the read-data logic and two port
+  buffers' outputs instead of adding gates, because every spare mapping in
+  series missed the APB read path's +0.30 ns. It rests on the grade's netlist
+  having one cone for each of bits 8 and 9, which the script checks and stops
+  on; another netlist may need gates there.
+- The ECO's routing session reports 172,140 violations between its own
+  blockages of Via3 and Via4 and the held wires. Those blockages exist only
+  in that session; the spliced layout has none (router check, DRC).
+- The ECO level's floor bench counts for coverage and mutants only outside a
+  release. The locked bench alone meets the release bars on the patched RTL
+  (100% lines and branches, 29 of 30 and 17 of 20 mutants), but it reaches
+  few duties of 1 to 3.
+
 ## Using the repository
 
 | command | does |
 |---|---|
-| `make` | the whole flow to GDS for revision A and the grade, revision B's ECO, and the hand-off views of all three (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/`, `build/lgc_revb/views/` and `build/lgc_148/views/`, each read back |
-| `make signoff` | rebuilds the three levels from RTL to GDS with their views, runs the sign-off command on all three side by side, the own checks on each, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make test` | the test command, which CI runs, for revision A and for the grade: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout |
+| `make` | the whole flow to GDS for revision A and the grade, revision B's ECO and the grade's, and the hand-off views of all four (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/`, `build/lgc_revb/views/`, `build/lgc_148/views/` and `build/lgc_148_eco1/views/`, each read back |
+| `make signoff` | rebuilds the four levels from RTL to GDS with their views, runs the sign-off command on all four side by side, the own checks on each, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make test` | the test command, which CI runs, for revision A and for the grade: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout; and for the ECO level its benches, coverage and mutants on the patched RTL and an early sign-off on its synthesized netlist |
+| `make eco1`, `make eco1-compare-gds` | the grade's metal-only ECO into `build/lgc_148_eco1/`, and the mask-by-mask comparison of its GDS with the grade's |
+| `make eco1-function`, `make eco1-bench` | the ECO level's benches, coverage and mutants through the sign-off command, or its floor bench alone in the simulator |
 | `make synth`, `make place` | synthesis, and the layout through detailed placement, into `build/lgc/` |
 | `make grade-TARGET` | any target for the 148.5 MHz grade, into `build/lgc_148/` (for example `make grade-place`, `make grade-gds`, `make grade-signoff-classes`) |
 | `make bench`, `make bench-verilator` | the bench runs in the simulator or in Verilator |
@@ -166,11 +203,19 @@ a bad input:
   keep-outs, pin sides, macro orientation, region density, chains and layers,
   and for the grade its fixed die and every pin at revision B's position
   (`make check-floorplan`), and the placed stage's constraints, macros and
-  supplies (`make check-stage`), both in CI for revision A and the grade.
+  supplies (`make check-stage`), both in CI for revision A and the grade;
+- the grade's spare cells by type against the plan's counts, in the placed
+  layout (floorplan check, in CI) and in the final layout of the grade and
+  its ECO level (`make grade-check-spares`);
+- the mask-by-mask comparison of the ECO level's GDS with the grade's, which
+  fails on any changed mask outside Metal1 to Metal3 and Via1 and Via2 (`make
+  eco1-compare-gds`, seen to fail on a GDS with one Activ shape moved, `make
+  eco1-compare-gds-bad`).
 
-`make sram-pin-slew` and `make signoff-classes` read the sign-off run's netlist
-and parasitics and list the worst SRAM pin edges and the worst path of each
-budget class for the run records; they judge nothing.
+`make sram-pin-slew`, `make signoff-classes` and `make signoff-classes-hold`
+read the sign-off run's netlist and parasitics and list the worst SRAM pin
+edges and the worst setup and hold path of each budget class for the run
+records; they judge nothing.
 
 The block is one flat level, so there is no flat timing across a hierarchy to
 run. The constraints set no clock-path transition limit, so no clock-path slew
