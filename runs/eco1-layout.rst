@@ -399,7 +399,7 @@ grade-signoff-classes`` and ``make grade-signoff-classes-hold`` with
      - +0.119
 
 Only the drive outputs move: the floor's two to four gates take 1.4 ns of
-their 2.2 ns. The worst drive path now ends at ``drv_data[17]`` from lane 0
-colour 1's bit 3 through the floor. The worst R9 to R10 hold paths start at
-spare flops, whose Q feeds the next scan input. Sign-off itself reads hold
-+0.121 ns at fast for both levels.
+their 2.2 ns. The worst drive path ends at ``drv_data[17]`` (lane 0 colour 1,
+bit 1), through the floor. The worst R9 to R10 hold paths start at spare
+flops, whose Q feeds the next scan input. Sign-off itself reads hold +0.121 ns
+at fast for both levels.
