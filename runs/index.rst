@@ -163,3 +163,22 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0 (router check)
      - 638,585, unchanged
      - `eco1-layout <eco1-layout.rst>`_
+   * - eco1-layout, port-buffer fix
+     - ECO with three spare buffers at the drive pins, recording sign-off run
+       without DRC, LVS, IR drop, mutants and coverage
+     - +0.651 (func, slow)
+     - 0
+     - +0.121 (fast)
+     - held-net routing of 286 nets
+     - 0 (router check)
+     - 638,585, unchanged
+     - `eco1-layout <eco1-layout.rst>`_
+   * - release-1.2
+     - four levels from a clean clone, SIGNOFF PASS with the release bars
+     - +0.376 (A), +0.358 (B), +0.651 (grade and ECO)
+     - 0
+     - +0.109 (A, B), +0.121 (grade and ECO), fast
+     - 2 (A), incremental (B), 5 (grade), held nets (ECO)
+     - 0
+     - 584,006 (A), 585,024 (B), 638,585 (grade and ECO)
+     - `release-1.2 <release-1.2.rst>`_
