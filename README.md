@@ -13,12 +13,12 @@ takes the standard 2200 x 1125 timing at 120 Hz.
 
 ## Status
 
-**Release 1.2 is signed off.** A clean clone of commit RELEASE_COMMIT, built from
+**Release 1.2 is signed off.** A clean clone of commit abbd973, built from
 an empty folder with `make signoff SIGNOFF_FLAGS=--release`, gave SIGNOFF
 PASS with the release bars on all four levels (revision A 30 checks,
 revision B 31 with the frozen check, the 148.5 MHz grade 30, its ECO level
 31 with the frozen check), the own checks passed on each, and every main
-figure lay within 2% of `runs/signoff.csv`, in RELEASE_TIME
+figure lay within 2% of `runs/signoff.csv`, in 41 minutes 14 seconds
 ([release-1.2](runs/release-1.2.rst)). Revisions A and B rebuilt to the same
 final layouts as release 1.0.
 
@@ -52,11 +52,12 @@ final layouts as release 1.0.
   grade-views` those of the grade and its ECO level, each read back; the
   integration notes list them.
 - CI (`.ci/run`, which runs `make test`) passed from a clean clone of
-  CI_COMMIT with an empty `HOME` in CI_TIME.
+  abbd973 with an empty `HOME` in 8 minutes 48 seconds, beside the release
+  run.
 
 ## Targets and results
 
-Revisions A and B, from runs release-1.0 and release-1.1 (the same layouts and
+Revisions A and B, from runs release-1.0, release-1.1 and release-1.2 (the same layouts and
 figures):
 
 | target | specification | revision A | revision B |
@@ -78,24 +79,27 @@ figures):
 | DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30 and 17 of 20 | same RTL |
 
-The grade, level `lgc_148`, from run release-1.1 (the layout of run
-signoff-148):
+The grade, level `lgc_148`, with its spare field, and its ECO level
+`lgc_148_eco1`, from run release-1.2 (the layouts of runs spares-148 and
+eco1-layout). Slack is the worst over every endpoint of the mode.
 
-| target | specification of the grade | `lgc_148` |
-|---|---|---|
-| pixel clock, setup at slow / typ / fast | 148.5 MHz (6.734 ns), 5% OCV, 220 ps | +0.613 / +2.159 / +2.509 ns |
-| hold at slow / typ / fast | >= 0 | +0.356 / +0.209 / +0.099 ns |
-| scan shift setup / hold | >= 0 | +4.705 / +0.099 ns |
-| pixel and drive budgets, APB | 3.27 ns outside, 9 ns | met; `pix_valid` +1.512 ns, drive outputs +2.086 ns at slow |
-| every net's edge | <= 1.0 ns; SRAM pins 0.595 / 0.476 / 0.38 ns | met; worst SRAM pin 0.356 / 0.218 / 0.142 ns at slow / typ / fast |
-| throughput, latency | >= 297 Mpixel/s, <= 11 cycles | 297.00 Mpixel/s, 11 cycles (bench at 6.734 ns) |
-| cells | ceiling 64,000 | 34,298 after synthesis |
-| die, starting utilization | released die, at most 2,425,200 um2; at most 57% | 1,909.44 x 1,270.08 um (2,425,142 um2); 56.10% |
-| pins | revision B's | every pin at revision B's position (floorplan check) |
-| pixel-clock skew, every corner | <= 0.6 ns | 0.317 / 0.213 / 0.187 ns at slow / typ / fast (own script) |
-| SRAM clock against its read registers | no later than their mean at slow | every SRAM clock pin at least 0.076 ns before its read registers' mean (own script) |
-| static IR drop | <= 3% per rail | 0.038% VDD, 0.037% VSS at 46.0 mW |
-| DRC, LVS | clean, no waiver | 0 markers, clean |
+| target | specification of the grade | `lgc_148` | `lgc_148_eco1` |
+|---|---|---|---|
+| pixel clock, setup at slow / typ / fast | 148.5 MHz (6.734 ns), 5% OCV, 220 ps | +0.651 / +1.121 / +1.347 ns | +0.651 / +1.120 / +1.346 ns |
+| hold at slow / typ / fast | >= 0 | +0.346 / +0.214 / +0.121 ns | +0.346 / +0.214 / +0.121 ns |
+| scan shift setup / hold | >= 0 | +4.312 / +0.121 ns | +4.312 / +0.121 ns |
+| pixel and drive budgets, APB | 3.27 ns outside, 9 ns | met; `pix_valid` +1.603 ns, drive outputs +2.229 ns at slow | met; drive outputs +0.815 ns through the floor |
+| every net's edge | <= 1.0 ns; SRAM pins 0.595 / 0.476 / 0.38 ns | met (sign-off's electrical check) | met |
+| throughput, latency | >= 297 Mpixel/s, <= 11 cycles | 297.00 Mpixel/s, 11 cycles (bench at 6.734 ns) | the same, with the floor |
+| function | the interface specification | released RTL | duty floor and `ID[15:8]` = `0x02` (patched RTL, model and floor bench) |
+| cells | ceiling 64,000 | 34,298 after synthesis; 900 spares and 2,010 spare ties in the layout | 34,446 for the patched RTL; 0 cells added, removed, resized or moved |
+| masks | | | Via1, Metal2, Via2 and Metal3 changed; Via3 and above held (frozen, GDS comparison) |
+| die, starting utilization | released die, at most 2,425,200 um2; at most 57% | 1,909.44 x 1,270.08 um (2,425,142 um2); 56.10% | unchanged |
+| pins | revision B's | every pin at revision B's position (floorplan check) | unchanged (frozen) |
+| pixel-clock skew, every corner | <= 0.6 ns | 0.408 / 0.276 / 0.207 ns at slow / typ / fast, spare flops among the sinks (own script) | tree unchanged (frozen), same figures |
+| SRAM clock against its read registers | no later than their mean at slow | every SRAM clock pin at least 0.123 ns before its read registers' mean (own script) | the same |
+| static IR drop | <= 3% per rail | 0.109% at 46.0 mW | 0.109% at 46.0 mW |
+| DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
 
 ## Known weaknesses
 
@@ -122,8 +126,8 @@ signoff-148):
   The grade's standard timing gives 333 us.
 - Sign-off's comparison of the final netlist with the RTL proves all but 166
   of 13,351 compare points; those (carry-save product registers of the
-  cross-correction) rest on random runs of 20,000 cycles; in the grade 170
-  do.
+  cross-correction) rest on random runs of 20,000 cycles; in the grade 169
+  do, and in its ECO level 168.
 - The timing views leave out the exceptions that end on inner pins, and the
   slow and fast SPEF are scaled from the typical extraction. The views' SDC
   is Tcl that sets the pixel period in a variable.
