@@ -401,7 +401,8 @@ spare field and the ECO's routing.
        stitching, with the clock pin on their domain's clock net, scan enable
        on ``scan_en``, and D and reset tied, so the stitcher chains them.
      - The floorplan check and the scan shift simulation on the grade with
-       spares, and the own skew check with the spare flops as sinks
+       spares (3,664 flops in eight chains), and the own skew check with the
+       spare flops as sinks (runs spares-148 and release-1.2)
    * - 33
      - The grade's tie clean-up walks every tie net and deletes each buffer
        or inverter on it. A spare inverter with its input tied and its output
@@ -411,7 +412,8 @@ spare field and the ECO's routing.
      - Spare gates are created after the tie cells, with tie cells of their
        own, and the clean-up skips them.
      - The spare count by type against the plan's, in the placed layout
-       (floorplan check) and in the final layout
+       (floorplan check) and in the final layouts of the grade and its ECO
+       level (own checks of release-1.2)
    * - 34
      - With Via3 and above held, the router on a routed database moves
        neighbouring nets and clock trunks on Metal4 and Metal5, and a lowered
@@ -422,5 +424,5 @@ spare field and the ECO's routing.
      - The changed nets are routed in a session in which every other net is
        held as special wiring, and their wiring is spliced into the patched
        layout. The fallback opens Via3 and Metal4 only.
-     - Sign-off's frozen check with the held layers, and the GDS comparison's
-       list of changed masks
+     - Sign-off's frozen check with the held layers (15 of 15 at release
+       1.2), and the GDS comparison's list of changed masks (run eco1-layout)

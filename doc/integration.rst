@@ -146,9 +146,10 @@ a variable at its top.
 
 The top level's budgets are those of revision B: at most 3.27 ns outside the
 block on the pixel inputs and drive outputs, and 9 ns on APB, counted from
-the mean clock arrival. At the grade's sign-off (run signoff-148) the pixel
-inputs have +1.512 ns at the slow corner, the least being ``pix_valid`` to
-lane 0's first clock gate, and the drive outputs +2.086 ns. ``pix_valid``
+the mean clock arrival. At the grade's sign-off in release 1.2 (the layout
+of run spares-148) the pixel inputs have +1.603 ns at the slow corner, the
+least being ``pix_valid`` to lane 1's first clock gate, and the drive outputs
++2.229 ns. ``pix_valid``
 enters a root buffer at its pin, which drives one branch buffer for each
 lane's first clock gate and one for the table controller, whose state
 registers stand beside the west-middle pins.
@@ -156,8 +157,9 @@ registers stand beside the west-middle pins.
 .. figure:: layout_148.png
 
    The 148.5 MHz grade, routed: the drive registers under the north-east
-   pins. Drawn by ``scripts/layout_image.py`` from the DEF of run
-   signoff-148.
+   pins and the spare cells in yellow, densest over the drive bank and the
+   control. Drawn by ``scripts/layout_image.py`` from the DEF of run
+   spares-148.
 
 Metal-only ECO of the grade
 ---------------------------
