@@ -152,8 +152,10 @@ On the patched RTL synthesized at 6.734 ns (``make eco1-synth``, 34,456
 cells), sign-off's gatesim check passes all ten runs of the locked bench from
 three random starts and from all ones. That check runs the design's bench
 alone, so we built the floor bench on the same flattened netlist with the same
-Verilator options, and both runs pass from the same four starts. The final
-netlist of the ECO was not built in that run, so gatesim on it is still open.
+Verilator options, and both runs pass from the same four starts. At release
+1.2 sign-off's gatesim ran the locked bench on the ECO's final netlist too,
+and passed (run release-1.2). The floor bench has not been run on the final
+netlist.
 
 Sign-off's bench check also runs the design's bench alone. The extra bench runs
 under coverage and mutants, where every run must also pass with no mutant on.
