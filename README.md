@@ -51,9 +51,10 @@ final layouts as release 1.0.
 - `make views` writes the hand-off views of both revisions and `make
   grade-views` those of the grade and its ECO level, each read back; the
   integration notes list them.
-- CI (`.ci/run`, which runs `make test`) passed from a clean clone of
-  abbd973 with an empty `HOME` in 8 minutes 48 seconds, beside the release
-  run.
+- CI (`.ci/run`, which runs `make test`) passed from clean clones of
+  abbd973 (8 minutes 48 seconds, beside the release run) and of beb5c1f,
+  whose later commits change only documents (7 minutes 48 seconds), each with
+  an empty `HOME`.
 
 ## Targets and results
 
