@@ -40,7 +40,7 @@ $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/4_cts.v &: $(RE
 	LOAD_STAGE=3_place $(PNR_CORNERS_RUN) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
 
 $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.v &: $(RESULTS_DIR)/4_cts.odb flow/$(LEVEL)/config.mk \
-                                flow/route.tcl flow/report.tcl
+                                flow/route.tcl flow/grt_setup.tcl flow/report.tcl
 	LOAD_STAGE=4_cts $(PNR_CORNERS_RUN) -log $(LOG_DIR)/5_route.log flow/route.tcl
 
 $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(RESULTS_DIR)/5_route.odb flow/$(LEVEL)/config.mk \
@@ -81,3 +81,16 @@ check-floorplan: $(RESULTS_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(RESULTS_DIR)/1_floorplan.def \
 	  --placed-def $(RESULTS_DIR)/3_place.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --pin-order $(PIN_ORDER) --settings flow/$(LEVEL)/config.mk --flow-dir flow $(if $(PIN_POSITIONS),--pin-positions $(PIN_POSITIONS))
+
+# TRIAL GLOBAL ROUTE
+# make trial-route TRIAL_STAGE=3_place routes that stage globally with the routing stage's
+# settings and draws the congestion map from its guides; the databases stay as they are.
+TRIAL_STAGE ?= 4_cts
+.PHONY: trial-route
+trial-route: $(RESULTS_DIR)/$(TRIAL_STAGE).odb
+	LOAD_STAGE=$(TRIAL_STAGE) $(if $(filter 3_place,$(TRIAL_STAGE)),$(PNR_RUN),$(PNR_CORNERS_RUN)) \
+	  -log $(LOG_DIR)/trial_$(TRIAL_STAGE).log flow/trial_route.tcl
+	set -o pipefail; QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/congestion_map.py --def $(RESULTS_DIR)/$(TRIAL_STAGE).def \
+	  --guides $(REPORTS_DIR)/trial_$(TRIAL_STAGE).guide --tech-lef $(TECH_LEF) --lef $(ADDITIONAL_LEFS) \
+	  --settings flow/$(LEVEL)/config.mk --output $(REPORTS_DIR)/trial_$(TRIAL_STAGE)_congestion.png \
+	  | tee $(REPORTS_DIR)/trial_$(TRIAL_STAGE)_congestion.txt
