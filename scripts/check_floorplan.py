@@ -12,6 +12,7 @@ from spare_count import compare as compare_spares
 UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 1.0
 FIXED_DIE_UTILIZATION_MAX_PCT = 57.0
+FIXED_DIE_UTILIZATION_TOLERANCE_PCT = 0.5   # with DIE_UTILIZATION set beside DIE_SIZE
 OUTLINE_RATIO = 1.5
 OUTLINE_TOLERANCE = 0.005
 CHANNEL_DENSITY_PCT = 60.0
@@ -35,6 +36,7 @@ ORIENTATION = {
 BUFFER_MASTERS = re.compile(r"^sg13g2_(buf|dlygate|dlymux)")
 INVERTER_MASTERS = re.compile(r"^sg13g2_inv")
 CLOCK_GATE_MASTERS = re.compile(r"^sg13g2_s?lgcp")
+TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 failures = []
@@ -192,7 +194,18 @@ def check_outline(floorplan, sizes, classes, settings):
     print(f"      die {die_width:.2f} x {die_height:.2f} um, core {(core[2] - core[0]) / dbu:.2f} x {(core[3] - core[1]) / dbu:.2f} um")
     print(f"      cells {cell_area:.0f} um2 + macros {macro_area:.0f} um2 over core {core_area:.0f} um2")
     die_size = settings.get("DIE_SIZE", "").split()
-    if die_size:
+    target = settings.get("DIE_UTILIZATION", "")
+    if die_size and target:
+        check_die(floorplan, die_size)
+        try:
+            target = float(target)
+        except ValueError:
+            report("starting utilization", f"{utilization:.2f} %", False, f"DIE_UTILIZATION {target} unreadable")
+        else:
+            report("starting utilization", f"{utilization:.2f} %",
+                   abs(utilization - target) <= FIXED_DIE_UTILIZATION_TOLERANCE_PCT,
+                   f"{target} +- {FIXED_DIE_UTILIZATION_TOLERANCE_PCT} %")
+    elif die_size:
         check_die(floorplan, die_size)
         report("starting utilization", f"{utilization:.2f} %", utilization <= FIXED_DIE_UTILIZATION_MAX_PCT,
                f"<= {FIXED_DIE_UTILIZATION_MAX_PCT} %")
@@ -203,6 +216,28 @@ def check_outline(floorplan, sizes, classes, settings):
     ratio = die_width / die_height
     report("outline width over height", f"{ratio:.4f}", abs(ratio - OUTLINE_RATIO) <= OUTLINE_RATIO * OUTLINE_TOLERANCE,
            f"{OUTLINE_RATIO} +- {100 * OUTLINE_TOLERANCE:.1f} %")
+
+
+# The placed layout's utilization, with the spares and every tie cell counted beside the
+# starting figure, which counts the scan-inserted cells before any of them are made.
+def report_placed_utilization(floorplan, placed, sizes, classes):
+    dbu = floorplan.dbu
+    core = floorplan.core
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    start = sum(sizes[master][0] * sizes[master][1] for master, _ in floorplan.components.values())
+    spares = ties = placed_total = 0.0
+    for name, (master, _) in placed.components.items():
+        area = sizes[master][0] * sizes[master][1]
+        placed_total += area
+        if name.startswith("spare_"):
+            spares += area
+        elif master in TIE_MASTERS:
+            ties += area
+    rows = [("starting", start), ("starting with spares and their ties", start + spares),
+            ("starting with spares and all ties", start + spares + ties), ("placed, all cells", placed_total)]
+    for label, area in rows:
+        report(f"utilization {label}", f"{100.0 * area / core_area:.2f} %", True,
+               f"{area:.0f} um2, reported")
 
 
 def check_die(floorplan, die_size):
@@ -260,7 +295,12 @@ def check_macros(placed, sizes, classes, settings):
     report("macros in gap column", str(len(in_gap)), not in_gap, "0")
     corridor = (interp_right, core[1], core[2], core[3])
     in_corridor = [n for n in macros if overlap(macros[n], corridor) > 0]
-    report("east corridor width", f"{(core[2] - interp_right) / dbu:.2f} um", core[2] > interp_right)
+    corridor_width = (core[2] - interp_right) / dbu
+    if "EAST_CORRIDOR_WIDTH" in settings:
+        report("east corridor width", f"{corridor_width:.2f} um", corridor_width >= float(settings["EAST_CORRIDOR_WIDTH"]),
+               f">= {settings['EAST_CORRIDOR_WIDTH']} um")
+    else:
+        report("east corridor width", f"{corridor_width:.2f} um", core[2] > interp_right)
     report("macros in east corridor", str(len(in_corridor)), not in_corridor, "0")
 
     halo = round(float(settings["MACRO_HALO"]) * dbu)
@@ -278,14 +318,13 @@ def check_macros(placed, sizes, classes, settings):
     return macros, roles, gap, corridor
 
 
-def check_density(placed, sizes, classes, macros, roles, gap, corridor):
-    dbu = placed.dbu
-    core = placed.core
+# Lane channels and open regions
+def region_boxes(core, macros, roles, gap, corridor):
     by_role = {role: macros[name] for name, role in roles.items()}
     middle = (core[1] + core[3]) // 2
-    regions = {}
+    channels = {}
     if len(by_role) == 10:
-        regions = {
+        channels = {
             "lane 0 coefficient channel": (by_role[0, "coef_b"][0], by_role[0, "coef_b"][3], by_role[0, "coef_a"][2], by_role[0, "coef_a"][1]),
             "lane 1 coefficient channel": (by_role[1, "coef_a"][0], by_role[1, "coef_a"][3], by_role[1, "coef_b"][2], by_role[1, "coef_b"][1]),
             "lane 0 interpolation channel": (by_role[0, "interp_g"][0], by_role[0, "interp_g"][3], by_role[0, "interp_r"][2], by_role[0, "interp_r"][1]),
@@ -301,25 +340,32 @@ def check_density(placed, sizes, classes, macros, roles, gap, corridor):
     if len(by_role) == 10:
         others["coefficient center band"] = (by_role[1, "coef_b"][0], by_role[1, "coef_b"][3], by_role[0, "coef_b"][2], by_role[0, "coef_b"][1])
         others["interpolation B channel"] = (by_role[1, "interp_b"][0], by_role[1, "interp_b"][3], by_role[0, "interp_b"][2], by_role[0, "interp_b"][1])
+    return channels, others
 
+
+def check_density(placed, sizes, classes, macros, roles, gap, corridor):
+    dbu = placed.dbu
+    regions, others = region_boxes(placed.core, macros, roles, gap, corridor)
     cells = [bbox(placed, name, sizes) for name, (master, location) in placed.components.items()
              if location is not None and classes.get(master) != "BLOCK"]
 
+    # Each row gives the cell area in the region and the free area beside the macros.
     def density(region):
         free = (region[2] - region[0]) * (region[3] - region[1]) - sum(overlap(region, box) for box in macros.values())
         used = sum(overlap(region, box) for box in cells)
-        return 100.0 * used / free if free > 0 else 0.0
+        value = 100.0 * used / free if free > 0 else 0.0
+        return value, f"{value:.1f} % ({used / dbu / dbu:.0f} of {free / dbu / dbu:.0f} um2)"
 
     for name, region in regions.items():
-        value = density(region)
-        report(f"density {name}", f"{value:.1f} %", abs(value - CHANNEL_DENSITY_PCT) <= CHANNEL_DENSITY_TOLERANCE_PCT,
+        value, text = density(region)
+        report(f"density {name}", text, abs(value - CHANNEL_DENSITY_PCT) <= CHANNEL_DENSITY_TOLERANCE_PCT,
                f"{CHANNEL_DENSITY_PCT} +- {CHANNEL_DENSITY_TOLERANCE_PCT} %")
     for name, region in others.items():
         if region is None:
             continue
-        value = density(region)
+        value, text = density(region)
         limited = name in ("gap column", "north-east corridor")
-        report(f"density {name}", f"{value:.1f} %", not limited or value <= OPEN_AREA_MAX_DENSITY_PCT,
+        report(f"density {name}", text, not limited or value <= OPEN_AREA_MAX_DENSITY_PCT,
                f"<= {OPEN_AREA_MAX_DENSITY_PCT} %" if limited else "reported")
 
 
@@ -564,6 +610,7 @@ def main():
 
     print("UTILIZATION AND OUTLINE")
     check_outline(floorplan, sizes, classes, settings)
+    report_placed_utilization(floorplan, placed, sizes, classes)
     print("MACROS AND KEEP-OUTS")
     macros, roles, gap, corridor = check_macros(placed, sizes, classes, settings)
     print("REGION DENSITY")
