@@ -12,7 +12,7 @@ GRADE := lgc_148
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 BUILD_DIR := build/$(LEVEL)
 
-all: views grade-views
+all: views grade-views compact-views
 
 # SOURCE DATES
 # Unchanged sources get their recorded dates back before make compares dates, so a stage is
@@ -42,6 +42,18 @@ LEVEL_SETTINGS := RESULTS_DIR REPORTS_DIR LOG_DIR NETLIST SDC_FILE FUNC_SDC CLOC
 grade-%:
 	env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$(GRADE) $*
 
+# THE COMPACT DERIVATIVE
+# compact-TARGET makes TARGET for level lgc_compact in build/lgc_compact. Its netlist is
+# revision A's synthesis, which make builds as revision A's.
+COMPACT := lgc_compact
+compact-%:
+	env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) --no-print-directory LEVEL=$(COMPACT) $*
+
+ifeq ($(LEVEL),$(COMPACT))
+$(NETLIST): rtl/lgc.f $(RTL_FILES) constraints/lgc_func.sdc tools/synth.tcl
+	env $(addprefix -u ,$(LEVEL_SETTINGS)) $(MAKE) --no-print-directory LEVEL=lgc synth
+endif
+
 # TESTS
 # The test command that CI runs, for revision A and for the grade: the bench, the flow through
 # placement, the floorplan check, equivalence of the placed netlist and the early sign-off on
@@ -66,19 +78,31 @@ early: $(RESULTS_DIR)/3_place.def
 include scripts/checks.mk
 
 # SIGN-OFF
-# Rebuilds the four levels to GDS with their views, runs the sign-off command on all four
-# side by side and then the project's own checks on each. Everything runs even after a miss,
-# so one report shows them all. SIGNOFF_FLAGS=--release applies the release bars.
+# Rebuilds the five levels to GDS with their views, runs the sign-off command on them side by
+# side and then the project's own checks on each. Everything runs even after a miss, so one
+# report shows them all. SIGNOFF_FLAGS=--release applies the release bars. At most
+# SIGNOFF_JOBS sign-off runs share the machine, since each takes about 8 GB in its DRC step;
+# the memory in use is sampled every 10 s and its peak printed at the end.
 SIGNOFF_FLAGS ?=
-LEVELS := lgc lgc_revb $(GRADE) $(ECO1)
+SIGNOFF_JOBS  ?= 4
+LEVELS := lgc lgc_revb $(GRADE) $(ECO1) $(COMPACT)
 
-signoff: gds revb views grade-gds grade-views eco1-sources eco1-synth eco1 eco1-compare-gds
-	status=0; pids=""; \
+signoff: gds revb views grade-gds grade-views eco1-sources eco1-synth eco1 eco1-compare-gds compact-gds compact-views
+	status=0; running=0; \
+	while sleep 10; do free -m | awk '/^Mem:/ { print $$3 }'; done > build/signoff_memory.txt & sampler=$$!; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/$$level/signoff.log 2>&1 & pids="$$pids $$!"; \
+	  if [ $$running -ge $(SIGNOFF_JOBS) ]; then wait -n; running=$$((running - 1)); fi; \
+	  rm -f build/$$level/signoff.status; \
+	  ( signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > build/$$level/signoff.log 2>&1; \
+	    echo $$? > build/$$level/signoff.status ) & running=$$((running + 1)); \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(LEVELS); do cat build/$$level/signoff.log; done; \
+	while [ $$running -gt 0 ]; do wait -n; running=$$((running - 1)); done; \
+	kill $$sampler; \
+	for level in $(LEVELS); do \
+	  cat build/$$level/signoff.log; \
+	  [ "$$(cat build/$$level/signoff.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
+	sort -n build/signoff_memory.txt | tail -n 1 | awk '{ printf "peak memory in use during sign-off: %.1f GB\n", $$1 / 1024 }'; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_BUILD=$(REVB_DIR) CHECK_DIR=$(REVB_DIR)/checks \
 	  SCAN_SHIFT_CHAINS=$(RESULTS_DIR)/reports/scan_chains.rpt || status=1; \
@@ -86,6 +110,7 @@ signoff: gds revb views grade-gds grade-views eco1-sources eco1-synth eco1 eco1-
 	$(MAKE) --no-print-directory grade-own-checks CHECK_BUILD=$(ECO1_DIR) CHECK_DIR=$(ECO1_DIR)/checks \
 	  SCAN_SHIFT_CHAINS=build/$(GRADE)/reports/scan_chains.rpt \
 	  FOUR_STATE_RTL="$(addprefix $(ECO1_DIR)/,$(RTL_FILES))" || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
 

@@ -30,10 +30,11 @@ topmetal2:
 	$(CHECK_PYTHON) scripts/check_topmetal2.py $(TOPMETAL2_GDS)
 
 # IR-DROP FEED POINTS
-# Both revisions share one outline and one grid, so both configurations include one
-# generated file. The top level is assumed to run TopMetal2 straps at a 100 um pitch per rail.
-POWER_SOURCES      := signoff/lgc.power.toml
-POWER_SOURCES_ARGS := --config flow/lgc/config.mk --die 1909.44 1270.08 --top-pitch 100 --top-vdd 60 --top-vss 110
+# Both revisions and the grade share one outline and one grid, so their configurations include
+# one generated file; a level with another outline names its own in its settings. The top level
+# is assumed to run TopMetal2 straps at a 100 um pitch per rail.
+POWER_SOURCES      ?= signoff/lgc.power.toml
+POWER_SOURCES_ARGS ?= --config flow/lgc/config.mk --die 1909.44 1270.08 --top-pitch 100 --top-vdd 60 --top-vss 110
 
 power-sources:
 	$(CHECK_PYTHON) scripts/power_sources.py $(POWER_SOURCES_ARGS) --output $(POWER_SOURCES)

@@ -1,0 +1,73 @@
+# The compact derivative, level lgc_compact: revision A's netlist at 137.5 MHz laid out anew in
+# the cost-down slot, with revision B's pins and budgets, the grade's slew limit, placement
+# plan, repair margins and spare field.
+include $(CURDIR)/flow/lgc/config.mk
+
+# NETLIST AND CONSTRAINTS
+# Revision A's synthesis of the released RTL at 7.272 ns; make builds it as revision A's.
+export NETLIST    := $(CURDIR)/build/lgc/synth/lgc.v
+export SDC_FILE   := $(CURDIR)/constraints/lgc_compact_flow.sdc
+export FUNC_SDC   := constraints/lgc_compact_func.sdc constraints/lgc_func.sdc constraints/lgc_148_slew.sdc
+
+# FLOORPLAN
+# The slot is fixed: 3:2 at 62.0% starting utilization with revision A's margins and gap column,
+# which leaves a 212.32 um east corridor. Pins are revision A's with the drive pins of revision
+# B's file; the outline script spreads each span over the new edges.
+export DIE_SIZE   := 1813.44 1209.60
+export PIN_ORDER  := $(CURDIR)/flow/lgc/pins_reva.txt $(CURDIR)/eco/pins_revb.txt
+# The floorplan check holds the starting utilization to this figure within 0.5 points, the gap
+# column (GAP_COLUMN_WIDTH, revision A's 200 um) and the corridor to these widths at least.
+export DIE_UTILIZATION := 62.0
+export EAST_CORRIDOR_WIDTH := 212
+
+# DENSITY LIMITS
+# Revision A's placement holds about 230,000 um2 of cells in the coefficient channels, 106,000
+# in the interpolation channels and 222,000 in the open areas; in the compact outline the same
+# cells fill the channels to about 62% and the east corridor to about 38% (doc/plan.rst). The
+# open areas may therefore fill to 0.25 under the placer's density of 0.65, against 0.12 in
+# the released outline, and the drive bank takes 80 um of the corridor's 212 um width.
+export OPEN_AREA_DENSITY := 0.25
+
+# REPORTS
+export REPORT_PATH_CLASSES := 1
+
+# PLACEMENT
+export TIE_SEPARATION := 1
+
+# PLACEMENT PLAN
+# The grade's plan: drive bank under the north pins, the table controller's state registers
+# beside the west-middle pins, read registers under their SRAM pins, the pix_valid tree.
+export PLACEMENT_PLAN   := drive control r2 pix_valid
+export DRIVE_BANK_DEPTH := 80
+export CONTROL_BOX      := 150 100
+export PIX_VALID_ROOT   := sg13g2_buf_8
+export PIX_VALID_BRANCH := sg13g2_buf_4
+
+# SPARE CELLS
+# The grade's mix, counts and rules; the areas follow the new outline.
+export SPARE_FIELD        := 1
+export SPARE_MIX          := inv 1 buf 1 nand2 1 nor2 1 nand3 1 nor3 1 and2 1 or2 1 xor2 1 xnor2 1 mux2 1 a21oi 1 o21ai 1
+export SPARE_MIX_DRIVE    := nor3 3 nand3 1 nor2 2 and2 2 or2 2 inv 1 buf 1 nand2 1 xor2 1 xnor2 1 mux2 1 a21oi 1 o21ai 1
+export SPARE_CLUSTERS     := drive 12 control 4 apb 6 thin 40
+export SPARE_FLOPS        := drive 12 control 6 apb 8 thin 8
+export SPARE_FLOP         := sg13g2_sdfrbpq_1
+export SPARE_CLUSTER_SIZE := 40 30
+export SPARE_DRIVE_REACH  := 40
+export SPARE_APB_BOX      := 160 120
+export SPARE_THIN_PITCH   := 120 100
+export SPARE_MACRO_MARGIN := 25
+
+# REPAIR MARGINS
+export SETUP_SLACK_MARGIN  := 0.3
+export ROUTED_SETUP_MARGIN := 0.25
+
+# CLOCK TREE AND REPAIR
+export FRESH_PORT_BUFFERS := 1
+export SRAM_CLOCK_LEAD := 0.1
+
+# CHECKS AND VIEWS
+CLOCK_SKEW_ARGS := --sdc constraints/lgc_compact_func.sdc --sram-before-r2
+VIEW_PIN_ORDER  := $(CURDIR)/eco/pins_revb.txt
+LAYOUT_PICTURE  := doc/layout_compact.png
+POWER_SOURCES      := signoff/lgc_compact.power.toml
+POWER_SOURCES_ARGS := --config flow/lgc/config.mk --die 1813.44 1209.60 --top-pitch 100 --top-vdd 60 --top-vss 110
