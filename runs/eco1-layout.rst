@@ -282,12 +282,17 @@ corner. No slew, capacitance or fanout limit is broken in either report.
 Equivalence and what was not run
 --------------------------------
 
-The final netlist was proved equal, with the project's equivalence settings, to
-a local copy of the RTL with the floor after R10 and ``ID[15:8] = 0x02``, and
-the grade's netlist fails against the same copy at ``apb_prdata[8]``. That copy
-is not the level's RTL patch, which is written elsewhere, and sign-off
-(frozen with the held layers, equivalence with the level's synthesized RTL,
-DRC, LVS, timing with sign-off's parasitics) was not run here.
+The final netlist of this run (``make eco1`` on the spares layout of commit
+00f14b2, ``final.def`` prefix 394f508eff05) was proved equal, with the
+project's equivalence settings, to a scratch copy of the RTL with the floor
+after R10 and ``ID[15:8] = 0x02``, and the grade's netlist fails against the
+same copy at ``apb_prdata[8]``. The scratch copy was written for this run,
+before the level's RTL patch (``eco/lgc_148_eco1/rtl.patch``) was in the
+repository, and sign-off (frozen with the held layers, equivalence with the
+level's synthesized RTL, DRC, LVS, timing with sign-off's parasitics) was not
+run on this layout. Sign-off later proved the level's final netlist equal to
+the patched RTL synthesized at 6.734 ns (equivalence, 6 of 6 items) and that
+netlist equal to the patched RTL (rtl, 7 of 7) in run release-1.2.
 
 The method was first tried on the released grade with spare gates dropped into
 its fill gaps. There, twelve spare pins had no access, because the released
