@@ -26,7 +26,7 @@ early-def: $(RESULTS_DIR)/3_place.def
 place-image: $(REPORTS_DIR)/place.png
 
 $(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/$(LEVEL)/config.mk flow/setup.tcl flow/scan.tcl flow/pdn.tcl \
-                                flow/$(LEVEL)/floorplan.tcl flow/outline.tcl flow/tracks.tcl $(PIN_ORDER)
+                                flow/$(LEVEL)/floorplan.tcl flow/outline.tcl flow/placement_plan.tcl flow/tracks.tcl $(PIN_ORDER)
 	$(PNR_RUN) -log $(LOG_DIR)/1_floorplan.log flow/$(LEVEL)/floorplan.tcl
 
 $(RESULTS_DIR)/2_place_global.odb: $(RESULTS_DIR)/1_floorplan.odb flow/$(LEVEL)/config.mk flow/global_place.tcl flow/scan.tcl flow/spares.tcl
