@@ -24,3 +24,14 @@ foreach lane {0 1} {
     -to [get_cells lane_$lane.duty*.interpolation.drive*]
 }
 close $channel
+
+# SRAM INPUTS
+# Hold binds at the SRAMs' address, control and write-data pins, so the sign-off report also
+# gives the worst path into each group of pins over the ten SRAMs.
+set srams [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
+set channel [open $::env(REPORTS_DIR)/${stage}_classes.rpt a]
+report_path_class $channel "SRAM address and control" \
+  -to [get_pins -of_objects $srams -filter "name =~ A_ADDR* || name == A_MEN || name == A_WEN || name == A_REN"]
+report_path_class $channel "SRAM write data and mask" \
+  -to [get_pins -of_objects $srams -filter "name =~ A_DIN* || name =~ A_BM*"]
+close $channel

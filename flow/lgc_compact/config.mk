@@ -21,12 +21,12 @@ export DIE_UTILIZATION := 62.0
 export EAST_CORRIDOR_WIDTH := 212
 
 # DENSITY LIMITS
-# Revision A's placement holds about 230,000 um2 of cells in the coefficient channels, 106,000
-# in the interpolation channels and 222,000 in the open areas; in the compact outline the same
-# cells fill the channels to about 62% and the east corridor to about 38% (doc/plan.rst). The
-# open areas may therefore fill to 0.25 under the placer's density of 0.65, against 0.12 in
-# the released outline, and the drive bank takes 80 um of the corridor's 212 um width.
-export OPEN_AREA_DENSITY := 0.25
+# Revision A's placement holds 230,000 um2 of cells in the coefficient channels, 106,000 in the
+# interpolation channels and 223,000 in the open areas, which comes to 62% in the compact
+# channels and 29% in its open areas. The open areas may therefore fill to 0.30 under the
+# placer's 0.65; at 0.25 the placer finds too little room and raises its density over the
+# whole core to 0.69. The drive bank takes 80 um of the corridor's 212 um width.
+export OPEN_AREA_DENSITY := 0.30
 
 # REPORTS
 export REPORT_PATH_CLASSES := 1
