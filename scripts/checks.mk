@@ -51,10 +51,15 @@ check-power-sources:
 
 # PIN POSITIONS
 # Revision B's routed pins, kept in the repository for the floorplan check of the grade, which
-# takes them. Run it again whenever revision B's pins move.
+# takes them. Run it again whenever revision B's pins move. A level with pins of its own names
+# its layout and file in its settings.
+PIN_POSITIONS_LAYOUT ?= build/lgc_revb/final.def
+PIN_POSITIONS_FILE   ?= eco/pins_revb_positions.txt
+
 .PHONY: pin-positions
 pin-positions:
-	$(CHECK_PYTHON) scripts/pin_positions.py --def build/lgc_revb/final.def --output eco/pins_revb_positions.txt
+	$(CHECK_PYTHON) scripts/pin_positions.py --def $(PIN_POSITIONS_LAYOUT) --output $(PIN_POSITIONS_FILE) \
+	  --command "make $(if $(filter $(COMPACT),$(LEVEL)),compact-)pin-positions"
 
 # Every check runs even after one fails, so that a sign-off run shows all the misses.
 own-checks:

@@ -71,3 +71,8 @@ VIEW_PIN_ORDER  := $(CURDIR)/eco/pins_revb.txt
 LAYOUT_PICTURE  := doc/layout_compact.png
 POWER_SOURCES      := signoff/lgc_compact.power.toml
 POWER_SOURCES_ARGS := --config flow/lgc/config.mk --die 1813.44 1209.60 --top-pitch 100 --top-vdd 60 --top-vss 110
+# The routed pins of the derivative are the integration's pin positions, and the floorplan check
+# holds the placed pins to them.
+export PIN_POSITIONS := $(CURDIR)/flow/lgc_compact/pin_positions.txt
+PIN_POSITIONS_LAYOUT := build/lgc_compact/final.def
+PIN_POSITIONS_FILE   := flow/lgc_compact/pin_positions.txt
