@@ -70,7 +70,7 @@ LAYOUT_PICTURE ?= doc/layout.png
 layout-image: $(LAYOUT_PICTURE)
 
 $(LAYOUT_PICTURE): $(RESULTS_DIR)/final.def scripts/layout_image.py
-	$(LAYOUT_IMAGE) --def $< --output $@
+	$(LAYOUT_IMAGE) $(LAYOUT_IMAGE_ARGS) --def $< --output $@
 
 # OpenROAD cannot read this tool's databases, so the picture is drawn from the DEF.
 $(REPORTS_DIR)/place.png: $(RESULTS_DIR)/3_place.def flow/image.tcl
