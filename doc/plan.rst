@@ -706,3 +706,191 @@ on Metal1 to Metal3, and their wiring is spliced into the patched DEF. Via3
 and every layer above are held by the sign-off configuration's frozen
 layers, and ``make eco1-compare-gds`` compares the two GDS mask by mask. Run
 eco1-layout gives the spares used, the nets rerouted and the masks changed.
+
+Compact derivative
+------------------
+
+Level ``lgc_compact`` is the released RTL in a smaller slot of a cost-down
+controller die. It keeps the function, clocks and budgets of revision B: the
+netlist is revision A's synthesis at 7.272 ns (34,094 cells), the pixel and
+drive budgets are 3.27 ns in func mode, and the drive bus, valid and syncs
+stand on the east half of the north edge in revision B's order. It adds the
+grade's 1.0 ns slew limit on every net and the grade's spare field, since the
+derivative is a new base-layer tapeout. It is laid out anew from the
+synthesized netlist, not changed from a released layout.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A's floorplan check counts 1,319,745 um2 at 56.00%: 521,923 um2 of
+scan-inserted cells and 797,822 um2 of SRAMs. At 62% that needs a core of
+2,128,621 um2. With revision A's core margins (10.08 and 11.34 um) and a 3:2
+die, the outline rule takes 314 rows, so the core is 1,793.28 x 1,186.92 um
+and the die 1,813.44 x 1,209.60 um (2,193,537 um2, ratio 1.4992). The slot is
+fixed with ``DIE_SIZE``, and the floorplan check holds the die's width and
+height, the ratio and a starting utilization of 62.0 +- 0.5%. It reads
+62.01%.
+
+The width is set by the released topology rather than by the area. The
+coefficient and interpolation columns are 784.48 and 596.48 um wide, and the
+gap column between them keeps its 200 um, because at 80 um about 300
+vertical nets met about 200 tracks there and the first global route of
+revision A overflowed by about 10,000 tracks (run signoff-a1). What is left
+is a 212.32 um east corridor, a third narrower than the released 308.3 um. A
+3:2 outline at 70% would leave 110 um for the corridor, less than the drive
+bank needs.
+
+.. list-table:: Columns and channels of the derivative
+   :header-rows: 1
+
+   * - region
+     - released core (1,889.28 x 1,247.40 um)
+     - compact core (1,793.28 x 1,186.92 um)
+   * - coefficient column
+     - 784.48 um wide, channels of 257.5 um
+     - 784.48 um wide, channels of 237.27 um
+   * - gap column
+     - 200 um
+     - 200 um (x 794.56 to 994.56)
+   * - interpolation column
+     - 596.48 um wide, channels of 164.9 um
+     - 596.48 um wide, channels of 144.75 um
+   * - east corridor
+     - 308.3 um
+     - 212.32 um (x 1,591.04 to 1,803.36)
+
+Each column shares its free height equally between lane 0's channel, the
+centre band and lane 1's channel, as in revision A: (1,186.92 - 4 x 118.73) / 3
+= 237.27 um in the coefficient column and (1,186.92 - 6 x 118.73 - 2 x 20) / 3
+= 144.75 um in the interpolation column, whose B SRAMs stand back to back
+20 um apart.
+
+Density by region
+~~~~~~~~~~~~~~~~~
+
+The channel heights and density limits follow from the cell area that
+revision A's placement puts in each region (``make check-floorplan``, which
+reports cell area and free area per region). If the compact layout holds the
+same cells in the same regions, every channel rises by five to eight points:
+
+.. list-table:: Cell area per region, placed
+   :header-rows: 1
+
+   * - region
+     - revision A
+     - same cells in the compact regions
+     - compact, placed
+   * - coefficient channels
+     - 229,946 um2, 56.9%
+     - 61.8%
+     - 61.4% and 61.2%
+   * - interpolation (R/G) channels
+     - 106,180 um2, 54.0%
+     - 61.5%
+     - 58.8% and 62.9%
+   * - centre band, B channel, gap column and corridor
+     - 223,058 um2, 21 to 25%
+     - 29.3%
+     - 30 to 44%
+
+The R/G channels between each lane's R and G SRAMs become the densest region,
+because the interpolation column fills the core's height and its channels
+lose 12% of their height against 8% in the coefficient column. In the compact
+layout lane 1's R/G channel is the densest at 62.9%, since the APB slave,
+whose pins are below the corridor, takes its west part. The open areas carry
+what the channels cannot, with the spare field, the tie cells and the repair
+buffers: 281,000 um2 placed, against 223,000 in revision A.
+
+The placer holds cells to the channels with partial blockages over the open
+areas, as in revision A. An open area may fill to ``OPEN_AREA_DENSITY`` under
+the placer's density of 0.65. At the released 0.12, or at 0.25, the placer
+finds too little room in the compact core and raises its density over the
+whole core to 0.69, which packs the channels too. At 0.30, which the 29% above
+calls for, it keeps 0.65, and the first global route ends with 36 tracks of
+overflow against 55 at 0.25 (run place-compact-1).
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script (``flow/lgc_compact/floorplan.tcl``) takes the released
+outline script with the new die and the grade's placement plan
+(``flow/placement_plan.tcl``):
+
+- pins in revision B's edges and order, spread by the outline script over the
+  new spans: the 99 drive pins over the corridor's 192.32 um of the north
+  edge (1.94 um pitch), the pixel pins on the west edge facing each lane's
+  coefficient channel, and the APB, clock, reset and scan pins on the south
+  edge. The floorplan check holds every pin to its edge and its order;
+- the 99 drive registers in a bank under the north pins, 192.32 x 80 um
+  (41%). At the grade's 60 um depth the bank held 54% against the corridor's
+  blockage and the placer stopped (GPL-0301);
+- the table controller's 24 state registers in the 150 x 100 um box beside
+  the west-middle pixel pins, and the buffer tree on ``pix_valid``;
+- each SRAM read register fixed under its read-data pin.
+
+The multipliers and the APB slave are left to the placer. A box for the APB
+slave's registers in the corridor's south part, above its pins, raised the
+first global route's overflow from 55 to 214 tracks and cut the APB port
+paths from +0.415 to +0.085 ns in the flow's timing, so it was dropped (run
+place-compact-1). The plan word ``apb`` stays in the placement plan script
+for that trial.
+
+Hold binds at the SRAMs' address, control and write-data pins (about 1 ns of
+hold requirement at fast), not on the read paths, whose data leaves the SRAM
+about 5.3 ns after the clock at slow. The channels are held to the placer's
+0.65 and the read registers take only the two rows under the read-data pins,
+so the repair has room for hold buffers beside the address and control pins
+and on the write bus. The sign-off record gives hold at fast for both pin
+groups as path classes of their own.
+
+Spare field of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries the grade's spare field with the grade's mix, counts
+and rules: 866 gates, 34 flops and 2,010 tie cells, 2% of the instances.
+The areas are found anew from the compact layout by the same rules. The drive
+area is the new bank and 40 um below it, the control area the controller's
+box, the APB area a box around the APB slave's placed cells, which lie in
+lane 1's R/G channel, and the thin field takes every 120 x 100 um cell of
+the new channels, bands, gap column and corridor with room. The starting
+utilization of 62.01% rises to 63.20% with the spares and their ties and to
+64.95% with every tie cell.
+
+.. list-table:: Spare gates and flops by region, compact layout
+   :header-rows: 1
+
+   * - region
+     - gates
+     - flops
+   * - north-east corridor (drive area)
+     - 239
+     - 13
+   * - coefficient centre band (control area)
+     - 130
+     - 8
+   * - lane 1 R/G channel (APB area)
+     - 108
+     - 10
+   * - gap column
+     - 126
+     - 1
+   * - coefficient channels
+     - 78 and 91
+     - 2 and 0
+   * - lane 0 R/G channel, B channel
+     - 52, 42
+     - 0, 0
+
+Power grid and clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is revision A's, laid over the new outline: TopMetal1 straps 4 um
+wide at a 50.4 um pitch from the core's west edge, Metal1 rails, and Metal5
+straps over each SRAM. The top level is assumed to run TopMetal2 straps at a
+100 um pitch across the block, as for the released levels, and each crossing
+with a TopMetal1 strap of the same net is an IR feed point
+(``signoff/lgc_compact.power.toml``, generated by ``make
+compact-power-sources``). The clock tree is the grade's, with the spare flops
+among its sinks and each SRAM clock pin 0.1 ns ahead of its read registers'
+mean arrival at slow; the own skew check holds the pixel clock within 0.6 ns
+at every corner.

@@ -62,6 +62,16 @@ def section(text, name):
     return text[start:text.index(f"\nEND {name}", start)]
 
 
+def read_regions(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    regions = {}
+    if "\nREGIONS " in text:
+        for match in re.finditer(r"^\s+- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "REGIONS"), re.M):
+            regions[match.group(1)] = db.DBox(*(int(value) / units for value in match.groups()[1:]))
+    return regions
+
+
 def read_def(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -153,6 +163,7 @@ def main():
     parser.add_argument("--trunk-prefix", default="pix_clk_trunk_")
     parser.add_argument("--clock-pin", default="pix_clk")
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--regions", action="store_true", help="frame the placement regions of the DEF")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -207,6 +218,11 @@ def main():
         text.valign = db.VAlign.VAlignCenter
         top.shapes(layer("label")).insert(text)
 
+    # PLACEMENT REGIONS
+    regions = read_regions(arguments.def_file) if arguments.regions else {}
+    for box in regions.values():
+        top.shapes(layer("region")).insert(box)
+
     # CLOCK TRUNK
     trunk = sorted(((components[name][1], components[name][2]) for name in components
                     if name.startswith(arguments.trunk_prefix)), key=lambda point: point[1])
@@ -241,8 +257,10 @@ def main():
         [("pixel in", "pixel in"), ("drive out", "drive out"), ("APB", "APB"),
          ("clock, reset, scan", "clock, reset, scan"), ("clock trunk", "trunk")],
     ]
-    if counts["spare cells"]:
-        rows.append([("spare cells", "spare cells")])
+    last = [("spare cells", "spare cells")] if counts["spare cells"] else []
+    last += [("placement region", "region")] if regions else []
+    if last:
+        rows.append(last)
     for row, entries in enumerate(rows):
         y = die_bottom - pin_depth - (18 + 18 * row) * micron_per_pixel
         x = die_left
@@ -268,16 +286,20 @@ def main():
         ("pixel in", 0x1aa3b5, 0x1aa3b5), ("drive out", 0xd87a1e, 0xd87a1e),
         ("APB", 0x9b4fc0, 0x9b4fc0), ("clock, reset, scan", 0x303030, 0x303030),
         ("label", 0xffffff, 0xffffff), ("legend", 0x202020, 0x202020),
+        ("region", None, 0x000000),
     ]
     for name, fill, frame in styles:
         if name not in layers:
             continue
         node = lay.LayerProperties()
         node.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
-        node.fill_color = fill
+        if fill is None:
+            node.dither_pattern = 1
+        else:
+            node.fill_color = fill
+            node.dither_pattern = 0
         node.frame_color = frame
-        node.dither_pattern = 0
-        node.width = 2 if name in ("sram", "die") else 0
+        node.width = 2 if name in ("sram", "die", "region") else 0
         view.insert_layer(view.end_layers(), node)
 
     view.max_hier()

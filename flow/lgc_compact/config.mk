@@ -69,6 +69,7 @@ export SRAM_CLOCK_LEAD := 0.1
 CLOCK_SKEW_ARGS := --sdc constraints/lgc_compact_func.sdc --sram-before-r2
 VIEW_PIN_ORDER  := $(CURDIR)/eco/pins_revb.txt
 LAYOUT_PICTURE  := doc/layout_compact.png
+LAYOUT_IMAGE_ARGS := --regions
 POWER_SOURCES      := signoff/lgc_compact.power.toml
 POWER_SOURCES_ARGS := --config flow/lgc/config.mk --die 1813.44 1209.60 --top-pitch 100 --top-vdd 60 --top-vss 110
 # The routed pins of the derivative are the integration's pin positions, and the floorplan check
