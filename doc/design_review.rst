@@ -426,3 +426,78 @@ spare field and the ECO's routing.
        layout. The fallback opens Via3 and Metal4 only.
      - Sign-off's frozen check with the held layers (15 of 15 at release
        1.2), and the GDS comparison's list of changed masks (run eco1-layout)
+
+Compact derivative review
+-------------------------
+
+The plan's section on the compact derivative was reviewed before the
+derivative was built, with the requirements, the derivative's locked limits
+and the released floorplan's figures, and with cases worked through the new
+outline in operation, at mode changes and against the budgets. Five findings
+were shown; the plan and the derivative's die goal were changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 35
+     - A first outline at 70% with an 80 um gap column: the released gap
+       column is 200 um wide because about 300 vertical nets met about 200
+       tracks at 80 um, and the first global route overflowed by about 10,000
+       tracks (run signoff-a1). At 70% a 200 um gap leaves a 110 um corridor,
+       which the 99 drive registers (about 6,300 um2) overfill under 90 um of
+       pins.
+     - high
+     - A 3:2 outline at 62%: die 1,813.44 x 1,209.60 um, gap column 200 um,
+       corridor 212.32 um, and a die goal of at most 2,200,000 um2.
+     - The floorplan check (die, 62.01%, gap column 200 um, corridor
+       212.32 um, density per region) in CI, and the first global route's
+       overflow of 55 tracks, 36 in the adopted layout (run place-compact-1)
+   * - 36
+     - With the interpolation column filling the core's height, its R/G
+       channels lose 12% of their height against 8% in the coefficient
+       column and become the densest region. Moving the interpolation column
+       south to make room for the drive bank would cut all three of its
+       channels or break the lanes' mirror.
+     - medium
+     - The plan names the R/G channels as the densest region and drops the
+       move; the drive pins would spread west over the column's north SRAM
+       instead.
+     - Density per region in the floorplan check (lane 1's R/G channel
+       62.9%, the densest) and the congestion maps of the first global route
+       (run place-compact-1)
+   * - 37
+     - An outline of 297 rows by 1,679.5 um gives a die ratio of 1.484,
+       outside the floorplan check's 1.5 +- 0.5%, and a goal on area alone
+       passes any shape, so a slot drawn from such figures would not take the
+       block.
+     - medium
+     - The die is fixed with ``DIE_SIZE`` at 1,813.44 x 1,209.60 um, and the
+       floorplan check holds its width and height.
+     - The floorplan check's die size and ratio (1.4992) in CI
+       (``make compact-check-floorplan``)
+   * - 38
+     - The plan closed R2 to R3 by keeping each multiplier's cells together.
+       In the grade, clusters lost up to 4.4 ns and fixed tiles at 88% failed
+       detailed placement (run place-148-1).
+     - low
+     - The multipliers are left to the placer, with the 1.0 ns slew limit and
+       the grade's repair margins.
+     - Setup by path class at placement and at sign-off: R2 to R3 at +1.60 /
+       +1.60 ns placed and +1.288 / +1.140 ns signed off (runs
+       place-compact-1 and signoff-compact)
+   * - 39
+     - The plan kept room for hold buffers on the SRAM read paths, but the
+       read data leaves ``A_DOUT`` about 5.3 ns after the clock at slow, so
+       hold cannot bind there. It binds at the SRAM inputs, about 0.97 ns on
+       the address and 1.09 ns on data and mask at fast.
+     - low
+     - The channels keep room for hold buffers beside each SRAM's address and
+       control pins and on the write bus before it branches.
+     - Hold by path class at the fast corner at sign-off: address and control
+       +0.153 ns, write data and mask +0.118 ns (run signoff-compact)

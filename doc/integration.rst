@@ -203,6 +203,70 @@ the grade's) and reads them back into
 3.27 ns budget with less margin than the grade's, because the floor adds two
 to four gates between each drive register and its pin.
 
+Compact derivative
+------------------
+
+Level ``lgc_compact`` is the released RTL and revision A's netlist in the
+smaller slot of a cost-down controller die: a die of 1,813.44 x 1,209.60 um
+(2,193,537 um2) with the core 10.08 um in from the west and east edges and
+11.34 um in from the south and north edges. Its function, clocks, budgets and
+pin order are those of revision B: the drive bus, valid and syncs on the east
+half of the north edge in revision B's order, the pixel inputs on the west
+edge facing each lane's coefficient channel, and APB, clocks, resets and scan
+on the south edge. Pin positions differ from revision B's, since every span
+follows the new edges. They are listed in
+``flow/lgc_compact/pin_positions.txt`` (side, x, y, layer and port, in um,
+made by ``make compact-pin-positions`` from the routed layout), and the
+floorplan check holds the placed pins to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin group
+     - edge
+     - span (um)
+     - pitch (um)
+   * - ``drv_*`` (99)
+     - north
+     - x 1,602.24 to 1,792.32
+     - 1.94
+   * - ``pix_*`` of lane 0 (36) / lane 1 (36)
+     - west
+     - y 855.12 to 1,066.38 / y 143.22 to 354.48
+     - 6.04
+   * - ``pix_valid``, ``pix_line_start``, ``pix_frame_start``
+     - west
+     - y 532.56 to 677.04
+     - 72.24
+   * - APB (89)
+     - south
+     - x 1,602.24 to 1,792.32
+     - 2.16
+   * - clocks, resets, scan (22)
+     - south
+     - x 808.80 to 980.64
+     - 8.18
+
+Spans and pitches are taken from the pins' origins.
+
+``make compact-gds`` builds the level in ``build/lgc_compact/`` and ``make
+compact-views`` writes the same views as the other levels into
+``build/lgc_compact/views/`` (``lgc.gds``, ``lgc.lef``, ``lgc_slow.lib``,
+``lgc_typ.lib``, ``lgc_fast.lib``, ``lgc.v``, ``lgc_slow.spef``,
+``lgc_typ.spef``, ``lgc_fast.spef`` and ``lgc.sdc``) and reads them back into
+``build/lgc_compact/reports/views_check.rpt``. Its constraints are
+``constraints/lgc_compact_func.sdc``: revision A's file with the 3.27 ns pixel
+budgets and a 1.0 ns slew limit on every net. The top level's budgets are
+those of revision B: 3.27 ns outside the block on the pixel inputs and drive
+outputs, and 9 ns on APB.
+
+.. figure:: layout_compact.png
+
+   The compact derivative, routed: the drive bank under the north pins and
+   the table controller's box framed, spare cells in yellow. Drawn by
+   ``scripts/layout_image.py`` from the DEF of run place-compact-1's adopted
+   layout.
+
 Resets
 ------
 
