@@ -52,6 +52,9 @@ seeds. All ten runs take about 3 s in Verilator and 14 s in the simulator.
 The 148.5 MHz grade runs the same bench unchanged, at 6.734 ns through its own
 design description (``designs/lgc_148.json``). All ten runs pass there, and
 ``workload`` gives 297.00 Mpixel/s and a latency of 11 cycles.
+The compact derivative has the released RTL and clocks, so its sign-off runs
+the bench through the released design description at 7.272 ns, with the same
+results as revision A: 275.03 Mpixel/s and a latency of 11 cycles.
 
 Every run also counts the wait states of each ``BP``, ``TEMP_BIN``, table half
 1 and table read access that starts with both clocks running, both resets
@@ -245,7 +248,7 @@ Own checks
      - the valid pipe without its reset, in the RTL and in the netlist
    * - ``clock_skew.py``
      - pix_clk skew within 0.6 ns at slow, typical and fast; for the grade
-       (``--sram-before-r2``) also each SRAM's clock pin no later than the
+       and the compact derivative (``--sram-before-r2``) also each SRAM's clock pin no later than the
        mean arrival at its 48 or 60 read registers at slow
      - one leaf buffer's input moved to the clock root (1.698 ns at slow);
        0.1 ns added on the clock net of lane 0's coefficient bank A, which
@@ -257,10 +260,15 @@ Own checks
      - utilization, keep-outs, pin sides, macro orientation, region density,
        chains and layers on the placed design; for the grade the fixed die,
        at most 57% utilization and every pin at revision B's position
-       (``eco/pins_revb_positions.txt``, written by ``make pin-positions``)
+       (``eco/pins_revb_positions.txt``, written by ``make pin-positions``);
+       for the compact derivative its fixed die, 62.0 +- 0.5% utilization,
+       the gap column and corridor widths and every pin at its own position
+       (``flow/lgc_compact/pin_positions.txt``)
      - a copy of the placed DEF with one macro turned; for the grade one pin
        moved by 0.48 um, a die 3.78 um taller in the reference, a core
-       without its top rows (58.77%) and a damaged reference file
+       without its top rows (58.77%) and a damaged reference file; for the
+       compact derivative settings asking 60.0% utilization and a 220 um
+       corridor (62.01% and 212.32 um failed)
    * - ``flow/check_stage.tcl``
      - constraints complete, macros legal, supplies connected on the placed
        stage
