@@ -58,9 +58,11 @@ endif
 # The test command that CI runs, for revision A and for the grade: the bench, the flow through
 # placement, the floorplan check, equivalence of the placed netlist and the early sign-off on
 # the placed layout. The grade's ECO level adds its benches and mutants on the patched RTL and
-# an early sign-off on its synthesized netlist.
+# an early sign-off on its synthesized netlist, and the compact derivative its flow through
+# placement, its floorplan and stage checks and an early sign-off.
 LAYOUT_TESTS := flow check equiv-placed early
-test ci: function $(LAYOUT_TESTS) grade-function $(addprefix grade-,$(LAYOUT_TESTS)) eco1-function eco1-early
+test ci: function $(LAYOUT_TESTS) grade-function $(addprefix grade-,$(LAYOUT_TESTS)) eco1-function eco1-early \
+         compact-flow compact-check compact-early
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
