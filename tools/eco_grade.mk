@@ -22,7 +22,7 @@ $(ECO1_DIR)/0_grade.odb: $(ECO1_START)
 # made again with other spares, at most ECO1_ATTEMPTS times.
 $(ECO1_DIR)/1_patched.def $(ECO1_DIR)/eco_nets.txt $(ECO1_DIR)/2_routed_nets.def &: $(ECO1_DIR)/0_grade.odb \
                                 eco/lgc_148_eco1.tcl eco/lgc_148_eco1_route.tcl eco/lgc_148_eco1.mk tools/eco1_route_hook.tcl \
-                                flow/$(LEVEL)/config.mk flow/setup.tcl $(SDC_FILE) $(FUNC_SDC)
+                                $(LEVEL_CONFIG) flow/setup.tcl $(SDC_FILE) $(FUNC_SDC)
 	rm -f $(ECO1_DIR)/blocked_spares.txt
 	for attempt in $$(seq $(ECO1_ATTEMPTS)); do \
 	  $(ECO1_ENV) LOAD_STAGE=0_grade $(PNR_CORNERS_RUN) -log $(ECO1_RESULTS)/logs/1_patch.log eco/lgc_148_eco1.tcl || exit 1; \

@@ -10,6 +10,8 @@ DESIGN_NAME   ?= lgc
 LEVEL         ?= $(DESIGN_NAME)
 
 include flow/$(LEVEL)/config.mk
+# A level's settings file and every settings file that it includes
+LEVEL_CONFIG := $(filter flow/%.mk $(CURDIR)/flow/%.mk,$(MAKEFILE_LIST))
 export NUM_CORES ?= $(PNR_THREADS)
 
 PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
@@ -25,25 +27,25 @@ place: $(RESULTS_DIR)/3_place.odb $(REPORTS_DIR)/place.png
 early-def: $(RESULTS_DIR)/3_place.def
 place-image: $(REPORTS_DIR)/place.png
 
-$(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) flow/$(LEVEL)/config.mk flow/setup.tcl flow/scan.tcl flow/pdn.tcl \
+$(RESULTS_DIR)/1_floorplan.odb: $(NETLIST) $(SDC_FILE) $(LEVEL_CONFIG) flow/setup.tcl flow/scan.tcl flow/pdn.tcl \
                                 flow/$(LEVEL)/floorplan.tcl flow/outline.tcl flow/placement_plan.tcl flow/tracks.tcl $(PIN_ORDER)
 	$(PNR_RUN) -log $(LOG_DIR)/1_floorplan.log flow/$(LEVEL)/floorplan.tcl
 
-$(RESULTS_DIR)/2_place_global.odb: $(RESULTS_DIR)/1_floorplan.odb flow/$(LEVEL)/config.mk flow/global_place.tcl flow/scan.tcl flow/spares.tcl
+$(RESULTS_DIR)/2_place_global.odb: $(RESULTS_DIR)/1_floorplan.odb $(LEVEL_CONFIG) flow/global_place.tcl flow/scan.tcl flow/spares.tcl
 	LOAD_STAGE=1_floorplan $(PNR_RUN) -log $(LOG_DIR)/2_place_global.log flow/global_place.tcl
 
-$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &: $(RESULTS_DIR)/2_place_global.odb flow/$(LEVEL)/config.mk flow/place.tcl flow/report.tcl flow/spares.tcl
+$(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def $(RESULTS_DIR)/3_place.v &: $(RESULTS_DIR)/2_place_global.odb $(LEVEL_CONFIG) flow/place.tcl flow/report.tcl flow/spares.tcl
 	LOAD_STAGE=2_place_global $(PNR_RUN) -log $(LOG_DIR)/3_place.log flow/place.tcl
 
 $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.def $(RESULTS_DIR)/4_cts.v &: $(RESULTS_DIR)/3_place.odb $(SDC_FILE) $(FUNC_SDC) \
-                                flow/$(LEVEL)/config.mk flow/cts.tcl $(CLOCK_TCL) flow/report.tcl
+                                $(LEVEL_CONFIG) flow/cts.tcl $(CLOCK_TCL) flow/report.tcl
 	LOAD_STAGE=3_place $(PNR_CORNERS_RUN) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
 
-$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.v &: $(RESULTS_DIR)/4_cts.odb flow/$(LEVEL)/config.mk \
+$(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.def $(RESULTS_DIR)/5_route.v &: $(RESULTS_DIR)/4_cts.odb $(LEVEL_CONFIG) \
                                 flow/route.tcl flow/grt_setup.tcl flow/report.tcl
 	LOAD_STAGE=4_cts $(PNR_CORNERS_RUN) -log $(LOG_DIR)/5_route.log flow/route.tcl
 
-$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(RESULTS_DIR)/5_route.odb flow/$(LEVEL)/config.mk \
+$(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.v &: $(RESULTS_DIR)/5_route.odb $(LEVEL_CONFIG) \
                                 flow/final.tcl flow/report.tcl
 	LOAD_STAGE=5_route $(PNR_CORNERS_RUN) -log $(LOG_DIR)/6_final.log flow/final.tcl
 
