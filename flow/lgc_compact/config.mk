@@ -28,42 +28,10 @@ export EAST_CORRIDOR_WIDTH := 212
 # whole core to 0.69. The drive bank takes 80 um of the corridor's 212 um width.
 export OPEN_AREA_DENSITY := 0.30
 
-# REPORTS
-export REPORT_PATH_CLASSES := 1
-
-# PLACEMENT
-export TIE_SEPARATION := 1
-
-# PLACEMENT PLAN
-# The grade's plan: drive bank under the north pins, the table controller's state registers
-# beside the west-middle pins, read registers under their SRAM pins, the pix_valid tree.
-export PLACEMENT_PLAN   := drive control r2 pix_valid
+# PLACEMENT PLAN, SPARES AND REPAIR
+# The grade's, with a deeper drive bank for the narrower corridor.
+include $(CURDIR)/flow/placement_plan.mk
 export DRIVE_BANK_DEPTH := 80
-export CONTROL_BOX      := 150 100
-export PIX_VALID_ROOT   := sg13g2_buf_8
-export PIX_VALID_BRANCH := sg13g2_buf_4
-
-# SPARE CELLS
-# The grade's mix, counts and rules; the areas follow the new outline.
-export SPARE_FIELD        := 1
-export SPARE_MIX          := inv 1 buf 1 nand2 1 nor2 1 nand3 1 nor3 1 and2 1 or2 1 xor2 1 xnor2 1 mux2 1 a21oi 1 o21ai 1
-export SPARE_MIX_DRIVE    := nor3 3 nand3 1 nor2 2 and2 2 or2 2 inv 1 buf 1 nand2 1 xor2 1 xnor2 1 mux2 1 a21oi 1 o21ai 1
-export SPARE_CLUSTERS     := drive 12 control 4 apb 6 thin 40
-export SPARE_FLOPS        := drive 12 control 6 apb 8 thin 8
-export SPARE_FLOP         := sg13g2_sdfrbpq_1
-export SPARE_CLUSTER_SIZE := 40 30
-export SPARE_DRIVE_REACH  := 40
-export SPARE_APB_BOX      := 160 120
-export SPARE_THIN_PITCH   := 120 100
-export SPARE_MACRO_MARGIN := 25
-
-# REPAIR MARGINS
-export SETUP_SLACK_MARGIN  := 0.3
-export ROUTED_SETUP_MARGIN := 0.25
-
-# CLOCK TREE AND REPAIR
-export FRESH_PORT_BUFFERS := 1
-export SRAM_CLOCK_LEAD := 0.1
 
 # CHECKS AND VIEWS
 CLOCK_SKEW_ARGS := --sdc constraints/lgc_compact_func.sdc --sram-before-r2
