@@ -182,3 +182,23 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 584,006 (A), 585,024 (B), 638,585 (grade and ECO)
      - `release-1.2 <release-1.2.rst>`_
+   * - place-compact-1
+     - compact derivative, first placement and global route, then open areas
+       at 0.30 (adopted); both layouts routed and signed off
+     - +0.773 (first), +0.772 (adopted), func, slow
+     - 0
+     - +0.115 (fast)
+     - 55 (first), 36 (adopted); 214 with the APB box (dropped)
+     - 0
+     - 637,760 (first), 635,283 (adopted)
+     - `place-compact-1 <place-compact-1.rst>`_
+   * - signoff-compact
+     - compact derivative, sign-off of the adopted layout and its recording
+       run
+     - +0.772 (func, slow; APB port to port)
+     - 0
+     - +0.115 (fast)
+     - 36
+     - 0
+     - 635,283, 25,256 of it spares and their ties
+     - `signoff-compact <signoff-compact.rst>`_

@@ -44,6 +44,21 @@ lgc_148_eco1,setup_slack_ns,0.650765
 lgc_148_eco1,synth_cells,34446
 lgc_148_eco1,timed_endpoints,16218
 lgc_148_eco1,wire_length_um,2.4966e+06
+lgc_compact,bench_latency_cycles,11
+lgc_compact,bench_mpixel_per_s,275.03
+lgc_compact,cell_area_um2,635283
+lgc_compact,core_area_um2,2.12848e+06
+lgc_compact,die_area_um2,2.19354e+06
+lgc_compact,excepted_endpoints,1406
+lgc_compact,exceptions,17
+lgc_compact,hold_slack_ns,0.115332
+lgc_compact,max_delays_ns,27.272
+lgc_compact,period_ns,7.272
+lgc_compact,power_mw,44.7402
+lgc_compact,setup_slack_ns,0.77223
+lgc_compact,synth_cells,34094
+lgc_compact,timed_endpoints,16218
+lgc_compact,wire_length_um,2.52018e+06
 lgc_revb,bench_latency_cycles,11
 lgc_revb,bench_mpixel_per_s,275.03
 lgc_revb,cell_area_um2,585024

@@ -6,8 +6,9 @@ linear RGB pixels and returns, eleven cycles later, a 12-bit PWM duty and a
 4-bit current step per subpixel, chosen from measured curves through a 3x3
 cross-correction, a breakpoint search and an interpolation. Tables and
 breakpoints are loaded over APB4. The block is one flat level in IHP SG13G2
-with ten SRAMs, at 137.5 MHz, and in a 148.5 MHz grade (level `lgc_148`) that
-takes the standard 2200 x 1125 timing at 120 Hz.
+with ten SRAMs, at 137.5 MHz, in a 148.5 MHz grade (level `lgc_148`) that
+takes the standard 2200 x 1125 timing at 120 Hz, and in a compact derivative
+(level `lgc_compact`) for the smaller slot of a cost-down controller die.
 
 ![revision A layout: SRAMs grey, lane 0 blue, lane 1 green, control purple, clock tree red](doc/layout.png)
 
@@ -48,9 +49,19 @@ final layouts as release 1.0.
   leaves 837; no cell is added, removed, resized or moved, 286 nets are
   rerouted on Metal1 to Metal3, and only the Via1, Metal2, Via2 and Metal3
   masks differ from the grade's ([eco1-layout](runs/eco1-layout.rst)).
-- `make views` writes the hand-off views of both revisions and `make
-  grade-views` those of the grade and its ECO level, each read back; the
-  integration notes list them.
+- **The compact derivative** `lgc_compact` (`signoff/lgc_compact.toml`,
+  `flow/lgc_compact/`) is revision A's netlist laid out anew in a die of
+  1,813.44 x 1,209.60 um (2,193,537 um2, 9.5% less than the released die) at
+  62.01% starting utilization, with revision B's pins and budgets, the grade's
+  slew limit, placement plan and spare field. The gap column keeps its 200 um
+  and the east corridor narrows to 212 um; the open areas may fill to 0.30,
+  derived from revision A's cell area per region
+  ([place-compact-1](runs/place-compact-1.rst),
+  [signoff-compact](runs/signoff-compact.rst)).
+- `make views` writes the hand-off views of both revisions, `make
+  grade-views` those of the grade and its ECO level, and `make
+  compact-views` those of the derivative, each read back; the integration
+  notes list them.
 - CI (`.ci/run`, which runs `make test`) passed from clean clones of
   abbd973 (8 minutes 48 seconds, beside the release run) and of beb5c1f,
   whose later commits change only documents (7 minutes 48 seconds), each with
@@ -101,6 +112,26 @@ eco1-layout). Slack is the worst over every endpoint of the mode.
 | SRAM clock against its read registers | no later than their mean at slow | every SRAM clock pin at least 0.123 ns before its read registers' mean (own script) | the same |
 | static IR drop | <= 3% per rail | 0.109% at 46.0 mW | 0.109% at 46.0 mW |
 | DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
+
+The compact derivative, level `lgc_compact`, from run signoff-compact (the
+adopted layout of run place-compact-1). Slack is the worst over every
+endpoint of the mode.
+
+| target | specification of the derivative | `lgc_compact` |
+|---|---|---|
+| pixel clock, setup at slow / typ / fast | 137.5 MHz (7.272 ns), 5% OCV, 220 ps | +0.772 / +1.160 / +1.367 ns; the worst is APB `penable` to `prdata`, then SRAM reads at +1.186 ns |
+| hold at slow / typ / fast | >= 0 | +0.353 / +0.221 / +0.115 ns; SRAM address and control +0.153 ns, write data and mask +0.118 ns at fast |
+| scan shift setup / hold | >= 0 | +4.870 / +0.115 ns |
+| pixel and drive budgets, APB | 3.27 ns outside, 9 ns | met; `pix_valid` +1.909 ns, drive outputs +2.839 ns at slow |
+| every net's edge | <= 1.0 ns; SRAM pins their own limits | met (sign-off's electrical check) |
+| throughput, latency | >= 275 Mpixel/s, <= 11 cycles | 275.03 Mpixel/s, 11 cycles |
+| cells | ceiling 64,000 | 34,094 after synthesis (revision A's netlist); 900 spares and 2,010 spare ties in the layout |
+| die | at most 2,200,000 um2, 3:2 | 1,813.44 x 1,209.60 um (2,193,537 um2), ratio 1.4992 (floorplan check) |
+| starting utilization | 62% | 62.01%; 63.20% with the spares and their ties, 64.95% with every tie cell; 66.33% placed |
+| first global route | | 36 tracks of overflow after routing, 16,831 at the first routes |
+| pixel-clock skew, every corner | <= 0.6 ns | 0.482 / 0.383 / 0.309 ns at slow / typ / fast, spare flops among the sinks (own script) |
+| static IR drop | <= 3% per rail | 0.036% at 44.7 mW |
+| DRC, LVS | clean, no waiver | 0 markers, clean |
 
 ## Known weaknesses
 
@@ -167,18 +198,28 @@ eco1-layout). Slack is the worst over every endpoint of the mode.
   release. The locked bench alone meets the release bars on the patched RTL
   (100% lines and branches, 29 of 30 and 17 of 20 mutants), but it reaches
   few duties of 1 to 3.
+- The compact derivative's first global route ends with 36 tracks of
+  overflow, most at the east ends of the coefficient B banks where routes
+  turn into the gap column; detailed routing ends with no violation. Its
+  pixel-clock skew at slow is 0.482 ns, against 0.408 ns in the grade,
+  because lane 1's coefficient registers sit at the end of the tree and the
+  SRAM clock pins stand 0.14 to 0.43 ns ahead of their read registers.
+- The APB slave of the derivative lies in lane 1's R/G channel, the densest
+  region (62.9%), since a box for it in the corridor's south part raised the
+  overflow to 214 tracks and lost APB margin (run place-compact-1).
 
 ## Using the repository
 
 | command | does |
 |---|---|
-| `make` | the whole flow to GDS for revision A and the grade, revision B's ECO and the grade's, and the hand-off views of all four (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/`, `build/lgc_revb/views/`, `build/lgc_148/views/` and `build/lgc_148_eco1/views/`, each read back |
-| `make signoff` | rebuilds the four levels from RTL to GDS with their views, runs the sign-off command on all four side by side, the own checks on each, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make test` | the test command, which CI runs, for revision A and for the grade: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout; and for the ECO level its benches, coverage and mutants on the patched RTL and an early sign-off on its synthesized netlist |
+| `make` | the whole flow to GDS for revision A, the grade and the compact derivative, revision B's ECO and the grade's, and the hand-off views of all five (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/`, `build/lgc_revb/views/`, `build/lgc_148/views/`, `build/lgc_148_eco1/views/` and `build/lgc_compact/views/`, each read back |
+| `make signoff` | rebuilds the five levels from RTL to GDS with their views, runs the sign-off command on them side by side (at most four at a time, `SIGNOFF_JOBS`) with the peak memory in use, the own checks on each, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make test` | the test command, which CI runs, for revision A and for the grade: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout; for the ECO level its benches, coverage and mutants on the patched RTL and an early sign-off on its synthesized netlist; and for the compact derivative placement, floorplan and stage checks and an early sign-off |
 | `make eco1`, `make eco1-compare-gds` | the grade's metal-only ECO into `build/lgc_148_eco1/`, and the mask-by-mask comparison of its GDS with the grade's |
 | `make eco1-function`, `make eco1-bench` | the ECO level's benches, coverage and mutants through the sign-off command, or its floor bench alone in the simulator |
 | `make synth`, `make place` | synthesis, and the layout through detailed placement, into `build/lgc/` |
 | `make grade-TARGET` | any target for the 148.5 MHz grade, into `build/lgc_148/` (for example `make grade-place`, `make grade-gds`, `make grade-signoff-classes`) |
+| `make compact-TARGET` | any target for the compact derivative, into `build/lgc_compact/` (for example `make compact-gds`, `make compact-trial-route`, which routes the clock-tree stage globally and draws the congestion map) |
 | `make bench`, `make bench-verilator` | the bench runs in the simulator or in Verilator |
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
@@ -197,21 +238,25 @@ a bad input:
 - a four-state simulation of the RTL and the final netlist in which no control
   output is unknown after the resets (`make four-state`);
 - pixel-clock skew and insertion delay over every register and SRAM clock pin
-  at the slow, typical and fast corners, limit 0.6 ns, and for the grade each
-  SRAM's clock pin against its read registers' mean arrival at slow (`make
-  clock-skew`);
+  at the slow, typical and fast corners, limit 0.6 ns, and for the grade and
+  the derivative each SRAM's clock pin against its read registers' mean
+  arrival at slow (`make clock-skew`);
 - no shape on TopMetal2 in the GDS (`make topmetal2`);
 - the IR-drop feed points equal their generated file and lie on straps of
   their nets in the routed layout (`make check-power-sources`; the file
   comparison alone runs in CI);
 - the floorplan and scan targets on the placed design: utilization,
   keep-outs, pin sides, macro orientation, region density, chains and layers,
-  and for the grade its fixed die and every pin at revision B's position
-  (`make check-floorplan`), and the placed stage's constraints, macros and
-  supplies (`make check-stage`), both in CI for revision A and the grade;
-- the grade's spare cells by type against the plan's counts, in the placed
-  layout (floorplan check, in CI) and in the final layout of the grade and
-  its ECO level (`make grade-check-spares`);
+  for the grade its fixed die and every pin at revision B's position, and
+  for the compact derivative its fixed die, 62.0% utilization, gap column
+  and corridor widths and every pin at its own position (`make
+  check-floorplan`), and the placed stage's constraints, macros and supplies
+  (`make check-stage`), both in CI for revision A, the grade and the
+  derivative;
+- the spare cells by type against the plan's counts, in the placed layout
+  (floorplan check, in CI) and in the final layout of the grade, its ECO
+  level and the compact derivative (`make grade-check-spares`, `make
+  compact-check-spares`);
 - the mask-by-mask comparison of the ECO level's GDS with the grade's, which
   fails on any changed mask outside Metal1 to Metal3 and Via1 and Via2 (`make
   eco1-compare-gds`, seen to fail on a GDS with one Activ shape moved, `make
