@@ -6,13 +6,19 @@ SHELL := /bin/bash
 
 # LEVELS
 # LEVEL names the configuration, the flow settings and the build folder: lgc is revision A,
-# from which revision B's ECO starts, and lgc_148 is the 148.5 MHz grade of the same RTL.
+# from which revision B's ECO starts, lgc_148 is the 148.5 MHz grade of the same RTL and
+# lgc_compact the compact derivative.
 LEVEL ?= lgc
 GRADE := lgc_148
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 BUILD_DIR := build/$(LEVEL)
 
-all: views grade-views compact-views
+all: views
+
+# From revision A's make, the views of every level.
+ifeq ($(LEVEL),lgc)
+views: grade-views compact-views
+endif
 
 # SOURCE DATES
 # Unchanged sources get their recorded dates back before make compares dates, so a stage is

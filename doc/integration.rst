@@ -8,9 +8,10 @@ the block's structure is in the plan.
 Views
 -----
 
-``make views`` writes the hand-off views of both revisions, revision A under
-``build/lgc/views/`` and revision B under ``build/lgc_revb/views/``. Both sets
-hold the same files:
+``make views`` writes the hand-off views of every level: revision A under
+``build/lgc/views/``, revision B under ``build/lgc_revb/views/``, and the
+grade, its ECO level and the compact derivative under their own build
+folders (sections below). Every set holds the same files:
 
 .. list-table::
    :header-rows: 1

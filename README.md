@@ -58,10 +58,9 @@ final layouts as release 1.0.
   derived from revision A's cell area per region
   ([place-compact-1](runs/place-compact-1.rst),
   [signoff-compact](runs/signoff-compact.rst)).
-- `make views` writes the hand-off views of both revisions, `make
-  grade-views` those of the grade and its ECO level, and `make
-  compact-views` those of the derivative, each read back; the integration
-  notes list them.
+- `make views` writes the hand-off views of all five levels, each read back
+  (`make grade-views` and `make compact-views` those of the grade with its
+  ECO level and of the derivative alone); the integration notes list them.
 - CI (`.ci/run`, which runs `make test`) passed from clean clones of
   abbd973 (8 minutes 48 seconds, beside the release run) and of beb5c1f,
   whose later commits change only documents (7 minutes 48 seconds), each with
@@ -212,7 +211,7 @@ endpoint of the mode.
 
 | command | does |
 |---|---|
-| `make` | the whole flow to GDS for revision A, the grade and the compact derivative, revision B's ECO and the grade's, and the hand-off views of all five (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/`, `build/lgc_revb/views/`, `build/lgc_148/views/`, `build/lgc_148_eco1/views/` and `build/lgc_compact/views/`, each read back |
+| `make`, `make views` | the whole flow to GDS for revision A, the grade and the compact derivative, revision B's ECO and the grade's, and the hand-off views of all five (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/`, `build/lgc_revb/views/`, `build/lgc_148/views/`, `build/lgc_148_eco1/views/` and `build/lgc_compact/views/`, each read back |
 | `make signoff` | rebuilds the five levels from RTL to GDS with their views, runs the sign-off command on them side by side (at most four at a time, `SIGNOFF_JOBS`) with the peak memory in use, the own checks on each, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make test` | the test command, which CI runs, for revision A and for the grade: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout; for the ECO level its benches, coverage and mutants on the patched RTL and an early sign-off on its synthesized netlist; and for the compact derivative placement, floorplan and stage checks and an early sign-off |
 | `make eco1`, `make eco1-compare-gds` | the grade's metal-only ECO into `build/lgc_148_eco1/`, and the mask-by-mask comparison of its GDS with the grade's |
