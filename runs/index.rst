@@ -202,3 +202,12 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 635,283, 25,256 of it spares and their ties
      - `signoff-compact <signoff-compact.rst>`_
+   * - release-1.3
+     - five levels from a clean clone, SIGNOFF PASS with the release bars
+     - +0.376 (A), +0.358 (B), +0.651 (grade and ECO), +0.772 (compact)
+     - 0
+     - +0.109 (A, B), +0.121 (grade and ECO), +0.115 (compact), fast
+     - 2 (A), incremental (B), 5 (grade), held nets (ECO), 36 (compact)
+     - 0
+     - 584,006 (A), 585,024 (B), 638,585 (grade and ECO), 635,283 (compact)
+     - `release-1.3 <release-1.3.rst>`_

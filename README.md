@@ -14,14 +14,16 @@ takes the standard 2200 x 1125 timing at 120 Hz, and in a compact derivative
 
 ## Status
 
-**Release 1.2 is signed off.** A clean clone of commit abbd973, built from
+**Release 1.3 is signed off.** A clean clone of commit 0ab7af0, built from
 an empty folder with `make signoff SIGNOFF_FLAGS=--release`, gave SIGNOFF
-PASS with the release bars on all four levels (revision A 30 checks,
+PASS with the release bars on all five levels (revision A 30 checks,
 revision B 31 with the frozen check, the 148.5 MHz grade 30, its ECO level
-31 with the frozen check), the own checks passed on each, and every main
-figure lay within 2% of `runs/signoff.csv`, in 41 minutes 14 seconds
-([release-1.2](runs/release-1.2.rst)). Revisions A and B rebuilt to the same
-final layouts as release 1.0.
+31 with the frozen check, the compact derivative 30), the own checks passed
+on each, and every main figure lay within 2% of `runs/signoff.csv`, in 43
+minutes 45 seconds with at most 38.6 GB of memory in use
+([release-1.3](runs/release-1.3.rst)). Revisions A and B, the grade and its
+ECO level rebuilt to the same final layouts as release 1.2. Nothing is
+pending.
 
 - **RTL freeze** is at commit 87e7d2e. The released RTL is unchanged; the ECO
   level's RTL change is a patch in `eco/lgc_148_eco1/`.
@@ -61,15 +63,17 @@ final layouts as release 1.0.
 - `make views` writes the hand-off views of all five levels, each read back
   (`make grade-views` and `make compact-views` those of the grade with its
   ECO level and of the derivative alone); the integration notes list them.
-- CI (`.ci/run`, which runs `make test`) passed from clean clones of
-  abbd973 (8 minutes 48 seconds, beside the release run) and of beb5c1f,
-  whose later commits change only documents (7 minutes 48 seconds), each with
-  an empty `HOME`.
+- CI (`.ci/run`, which runs `make test`) passed from a clean clone of
+  0ab7af0 in 8 minutes 35 seconds, beside the release run, with an empty
+  `HOME`; it now also places the compact derivative and runs its floorplan
+  and stage checks and an early sign-off. The commits after 0ab7af0 change
+  documents, run records and `make views`, which now also writes the grade's
+  and the derivative's views (the release run wrote them through `make
+  signoff`).
 
 ## Targets and results
 
-Revisions A and B, from runs release-1.0, release-1.1 and release-1.2 (the same layouts and
-figures):
+Revisions A and B, from runs release-1.0 to release-1.3 (the same layouts and figures):
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
@@ -91,8 +95,8 @@ figures):
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30 and 17 of 20 | same RTL |
 
 The grade, level `lgc_148`, with its spare field, and its ECO level
-`lgc_148_eco1`, from run release-1.2 (the layouts of runs spares-148 and
-eco1-layout). Slack is the worst over every endpoint of the mode.
+`lgc_148_eco1`, from runs release-1.2 and release-1.3 (the layouts of runs
+spares-148 and eco1-layout). Slack is the worst over every endpoint of the mode.
 
 | target | specification of the grade | `lgc_148` | `lgc_148_eco1` |
 |---|---|---|---|
@@ -112,8 +116,8 @@ eco1-layout). Slack is the worst over every endpoint of the mode.
 | static IR drop | <= 3% per rail | 0.109% at 46.0 mW | 0.109% at 46.0 mW |
 | DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
 
-The compact derivative, level `lgc_compact`, from run signoff-compact (the
-adopted layout of run place-compact-1). Slack is the worst over every
+The compact derivative, level `lgc_compact`, from runs signoff-compact and
+release-1.3 (the adopted layout of run place-compact-1, the same final DEF). Slack is the worst over every
 endpoint of the mode.
 
 | target | specification of the derivative | `lgc_compact` |
