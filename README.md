@@ -130,8 +130,8 @@ endpoint of the mode.
 | throughput, latency | >= 275 Mpixel/s, <= 11 cycles | 275.03 Mpixel/s, 11 cycles |
 | cells | ceiling 64,000 | 34,094 after synthesis (revision A's netlist); 900 spares and 2,010 spare ties in the layout |
 | die | at most 2,200,000 um2, 3:2 | 1,813.44 x 1,209.60 um (2,193,537 um2), ratio 1.4992 (floorplan check) |
-| starting utilization | 62% | 62.01%; 63.20% with the spares and their ties, 64.95% with every tie cell; 66.33% placed |
-| first global route | | 36 tracks of overflow after routing, 16,831 at the first routes |
+| starting utilization | 62% | 62.01%; 63.20% with the spares and their ties, 64.95% with every tie cell; 66.33% placed (floorplan check, run place-compact-1) |
+| first global route | | 36 tracks of overflow at its end, 16,831 at the first routes (run place-compact-1); detailed routing clean |
 | pixel-clock skew, every corner | <= 0.6 ns | 0.482 / 0.383 / 0.309 ns at slow / typ / fast, spare flops among the sinks (own script) |
 | static IR drop | <= 3% per rail | 0.036% at 44.7 mW |
 | DRC, LVS | clean, no waiver | 0 markers, clean |
