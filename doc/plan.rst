@@ -803,9 +803,9 @@ buffers: 281,000 um2 placed, against 223,000 in revision A.
 
 The placer holds cells to the channels with partial blockages over the open
 areas, as in revision A. An open area may fill to ``OPEN_AREA_DENSITY`` under
-the placer's density of 0.65. At the released 0.12, or at 0.25, the placer
-finds too little room in the compact core and raises its density over the
-whole core to 0.69, which packs the channels too. At 0.30, which the 29% above
+the placer's density of 0.65. At the released 0.12 the placer finds too
+little room in the compact core and raises its density over the whole core
+to 0.88, and at 0.25 to 0.69, which packs the channels too. At 0.30, which the 29% above
 calls for, it keeps 0.65, and the first global route ends with 36 tracks of
 overflow against 55 at 0.25 (run place-compact-1).
 

@@ -33,8 +33,10 @@ Placements that stopped
      - GPL-0302 (density raised to 0.69), then FLW-0063 as above
      - too little room in the open areas for the cells beyond the channels
 
-The bank went to 80 um (41% of its box) and the open areas to 0.25 for the
-first whole run.
+The bank went to 80 um (41% of its box). With it, the released 0.12 let the
+placer through only by raising its density over the whole core to 0.88
+(GPL-0302, a later check at global placement), so the open areas went to 0.25
+for the first whole run.
 
 First placement and global route
 --------------------------------
