@@ -63,9 +63,9 @@ pending.
 - `make views` writes the hand-off views of all five levels, each read back
   (`make grade-views` and `make compact-views` those of the grade with its
   ECO level and of the derivative alone); the integration notes list them.
-- CI (`.ci/run`, which runs `make test`) passed from a clean clone of
-  0ab7af0 in 8 minutes 35 seconds, beside the release run, with an empty
-  `HOME`; it now also places the compact derivative and runs its floorplan
+- CI (`.ci/run`, which runs `make test`) passed from clean clones of
+  0ab7af0 in 8 minutes 35 seconds, beside the release run, and of 4b79d21 in
+  8 minutes 11 seconds, each with an empty `HOME`; it now also places the compact derivative and runs its floorplan
   and stage checks and an early sign-off. The commits after 0ab7af0 change
   documents, run records and `make views`, which now also writes the grade's
   and the derivative's views (the release run wrote them through `make
