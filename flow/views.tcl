@@ -28,17 +28,57 @@ if {$step eq "parasitics"} {
   write_spef $::env(VIEW_SPEF)
 }
 
+if {$step eq "constraints"} {
+  # PLAIN CONSTRAINTS
+  # The committed SDC takes its port budgets from the sign-off helper, which picks the
+  # register nearest the mean clock arrival. The hand-off copy names that register, found
+  # on the extracted slow corner, and holds only SDC commands with literal values.
+  source [file join [file dirname [info script]] plain_sdc.tcl]
+  read_spef $views/${design}_slow.spef
+  read_sdc $::env(VIEW_SDC)
+  set references {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict set references $name [get_full_name [lindex [at_mean_arrival $name] 3]]
+  }
+  set sources [lmap file $::env(VIEW_SDC_SOURCES) {file normalize $file}]
+  set header "# Constraints of [file tail $::env(RESULTS_DIR)] in mode $::env(VIEW_MODE), written by flow/views.tcl from [join $::env(VIEW_SDC_SOURCES) {, }]"
+  set count [write_plain_sdc $sources $references $::env(VIEW_PLAIN_SDC) $header]
+  puts "plain SDC: $count commands in $::env(VIEW_PLAIN_SDC)"
+}
+
 if {$step eq "model"} {
   # TIMING MODEL
   # The constraints come without set_driving_cell, which would otherwise be counted into
-  # every arc from an input. The port budgets are resolved against the extracted clock
-  # arrivals, and the SPEF is read again after the SDC so that the output loads count.
+  # every arc from an input. The SPEF is read again after the SDC so that the output loads
+  # count.
   set corner $::env(VIEW_CORNER)
   read_spef $views/${design}_$corner.spef
   read_sdc $::env(VIEW_SDC)
   read_spef $views/${design}_$corner.spef
+
+  # The model drops exceptions that end on inner pins. Where the reset pins' hold exception
+  # ends only on registers because the resets reach no output in this mode, it is given
+  # again from the ports alone, which the model keeps.
+  set channel [open $::env(VIEW_SDC)]
+  set constraints [read $channel]
+  close $channel
+  foreach {line ports} [regexp -all -inline -line {^set_false_path -hold -from \[get_ports \{?([^\]\}]*)\}?\] -to \[all_registers\]$} $constraints] {
+    foreach port $ports {
+      set paths [find_timing_paths -from [get_ports $port] -to [all_outputs] -path_delay min -unconstrained]
+      if {[llength $paths] == 0} {
+        set_false_path -hold -from [get_ports $port]
+        puts "hold exception on $port given from the port alone"
+      }
+    }
+  }
   report_checks -path_delay min_max -format end
-  write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+  write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
+
+  # The reset bounds ignore clock latency, which a check against the clock pin cannot. A
+  # second model with ideal clocks gives those pins' setup tables without the tree.
+  unset_propagated_clock [all_clocks]
+  write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB_IDEAL)
 }
 
 if {$step eq "abstract"} {
@@ -58,24 +98,4 @@ if {$step eq "abstract"} {
   puts -nonewline $channel $text
   close $channel
 
-  # FUNCTIONAL CONSTRAINTS
-  # The committed SDC takes its port budgets from the sign-off helper, which picks the
-  # register nearest the mean clock arrival. The hand-off copy names that register, found
-  # on the extracted slow corner, so that it reads without the helper and with the built
-  # clock tree.
-  read_spef $views/${design}_slow.spef
-  read_sdc $::env(VIEW_SDC)
-  set channel [open $::env(VIEW_SDC)]
-  set text [read $channel]
-  close $channel
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set reference [get_full_name [lindex [at_mean_arrival $name] 3]]
-    set text [string map [list "\[at_mean_arrival $name\]" "\[list -clock $name -reference_pin \[get_pins {$reference}\]\]"] $text]
-  }
-  regsub -all -line {^source .*/sdc\.tcl\n} $text "" text
-  set channel [open $views/$design.sdc w]
-  puts $channel "set ::clock_tree_built 1"
-  puts -nonewline $channel $text
-  close $channel
 }

@@ -91,19 +91,21 @@ check pin_order [expr {$listed > 0 && [llength $misplaced] == 0}] \
   "$listed ports of [file tail $::env(VIEW_PIN_ORDER)] checked, [llength $misplaced] out of place [lrange $misplaced 0 4]"
 
 # TIMING MODELS
-# Each model must hold exactly the signal pins of the abstract, bit by bit.
+# Each model, functional and shift, must hold exactly the signal pins of the abstract, bit by
+# bit.
 set signal_pins [lsort [lsearch -all -inline -not -regexp $pins {^(VDD|VSS)$}]]
-foreach corner {slow typ fast} {
-  read_liberty $views/${design}_$corner.lib
+foreach model $::env(VIEW_MODELS) {
+  read_liberty $views/$model
+  set library [file rootname $model]
   set model_pins {}
-  foreach pin [get_lib_pins -of_objects [get_lib_cells ${design}_$corner/$design]] {
+  foreach pin [get_lib_pins -of_objects [get_lib_cells $library/$design]] {
     if {![$pin is_bus]} {
       lappend model_pins [get_name $pin]
     }
   }
   set model_pins [lsort $model_pins]
-  check lib_$corner [expr {$model_pins eq $signal_pins}] \
-    "${design}_$corner.lib: [llength $model_pins] pins, [llength $signal_pins] in the abstract"
+  check lib_[string range $library [string length $design]+1 end] [expr {$model_pins eq $signal_pins}] \
+    "$model: [llength $model_pins] pins, [llength $signal_pins] in the abstract"
 }
 
 # NETLIST, PARASITICS AND CONSTRAINTS
@@ -122,6 +124,11 @@ check netlist [expr {$instances > 0}] "$design.v: $instances instances"
 read_sdc $views/$design.sdc
 set clocks [lmap clock [all_clocks] {get_name $clock}]
 check sdc [expr {[lsort $clocks] eq {apb_clk pix_clk}}] "$design.sdc: clocks $clocks"
+set shift_period [lsort -unique [lmap line [split [read [open $views/${design}_shift.sdc]] "\n"] {
+  if {![regexp {^create_clock .*-period ([0-9.]+)} $line -> period]} continue
+  set period
+}]]
+check sdc_shift [expr {$shift_period eq {40.0}}] "${design}_shift.sdc: clock periods $shift_period ns"
 
 # An unannotated driver passes only where nothing is connected to it (unused SRAM outputs).
 foreach corner {slow typ fast} {
