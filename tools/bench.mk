@@ -93,3 +93,64 @@ eco1-bench-verilator: eco1-sources
 	  if $(FLOOR_VERDICT); then echo "$$run: pass"; else echo "$$run: FAIL"; status=1; fi; \
 	done; \
 	exit $$status
+
+# SRAM PRODUCTION TEST
+# make sram-test runs the march of tb/lgc_sram_tb.sv on the RTL and make sram-test-netlist on
+# revision A's final netlist, which must already be built. make sram-test-fault runs the RTL
+# with a stuck-at and with a bridging fault in one SRAM cell, and passes only when each run
+# fails and names that cell alone.
+SRAM_TEST_DIR ?= build/sram_test
+SRAM_TEST_THREADS ?= 4
+SRAM_TEST_NETLIST ?= build/lgc/final.v
+SRAM_TEST_SIMULATOR := poppy sim --threads $(SRAM_TEST_THREADS) --build-threads $(SRAM_TEST_THREADS) -DFUNCTIONAL
+SRAM_TEST_MODELS := $(BENCH_MACROS) -v $(CELL_VERILOG)/sg13g2_stdcell.v -v $(CELL_VERILOG)/sg13g2_udp.v
+SRAM_TEST_TOP := tb/lgc_sram_tb.sv --top lgc_sram_tb
+SRAM_TEST_LAST = grep -v '^- ' $(SRAM_TEST_DIR)/$$run.log | tail -n 1
+
+# lane, table, entry, bit and kind of each injected fault, and the line that must name it
+SRAM_FAULT_RUNS ?= stuck bridge
+SRAM_FAULT_stuck := +fault=stuck0 +fault_lane=1 +fault_table=3 +fault_entry=173 +fault_bit=41
+SRAM_FAULT_stuck_CELL := lane_1.color[1].interp entry 173 bit 41
+SRAM_FAULT_bridge := +fault=bridge +fault_lane=0 +fault_table=0 +fault_entry=90 +fault_bit=40 +fault_aggressor=8
+SRAM_FAULT_bridge_CELL := lane_0.coef_a entry 90 bit 40
+
+.PHONY: sram-test sram-test-netlist sram-test-fault
+
+sram-test:
+	mkdir -p $(SRAM_TEST_DIR)
+	run=rtl; start=$$SECONDS; \
+	$(SRAM_TEST_SIMULATOR) $(BENCH_RTL) $(SRAM_TEST_MODELS) $(SRAM_TEST_TOP) > $(SRAM_TEST_DIR)/$$run.log 2>&1; \
+	if [ "$$($(SRAM_TEST_LAST))" = 'BENCH PASS' ]; then \
+	  echo "sram-test $$run: pass in $$((SECONDS - start)) s"; \
+	else \
+	  echo "sram-test $$run: FAIL, see $(SRAM_TEST_DIR)/$$run.log"; exit 1; \
+	fi
+
+# The netlist is never rebuilt here, so a missing one fails the run.
+sram-test-netlist:
+	mkdir -p $(SRAM_TEST_DIR)
+	test -f $(SRAM_TEST_NETLIST) || { echo "sram-test netlist: FAIL, no $(SRAM_TEST_NETLIST)"; exit 1; }
+	run=netlist; start=$$SECONDS; \
+	$(SRAM_TEST_SIMULATOR) -nospecify -DGATE_LEVEL $(SRAM_TEST_NETLIST) $(SRAM_TEST_MODELS) $(SRAM_TEST_TOP) \
+	  > $(SRAM_TEST_DIR)/$$run.log 2>&1; \
+	if [ "$$($(SRAM_TEST_LAST))" = 'BENCH PASS' ]; then \
+	  echo "sram-test $$run: pass in $$((SECONDS - start)) s"; \
+	else \
+	  echo "sram-test $$run: FAIL, see $(SRAM_TEST_DIR)/$$run.log"; exit 1; \
+	fi
+
+sram-test-fault:
+	mkdir -p $(SRAM_TEST_DIR)
+	status=0; \
+	$(foreach fault,$(SRAM_FAULT_RUNS), \
+	run=fault_$(fault); start=$$SECONDS; \
+	$(SRAM_TEST_SIMULATOR) $(BENCH_RTL) $(SRAM_TEST_MODELS) $(SRAM_TEST_TOP) $(SRAM_FAULT_$(fault)) \
+	  > $(SRAM_TEST_DIR)/$$run.log 2>&1; \
+	if [ "$$($(SRAM_TEST_LAST))" = 'BENCH FAIL' ] \
+	   && grep -q '^misses: .*, 1 failing cells$$' $(SRAM_TEST_DIR)/$$run.log \
+	   && grep -qF 'failing bit $(SRAM_FAULT_$(fault)_CELL):' $(SRAM_TEST_DIR)/$$run.log; then \
+	  echo "sram-test $$run: fails as expected on $(SRAM_FAULT_$(fault)_CELL) in $$((SECONDS - start)) s"; \
+	else \
+	  echo "sram-test $$run: FAIL, the bench did not find $(SRAM_FAULT_$(fault)_CELL) alone"; status=1; \
+	fi;) \
+	exit $$status
