@@ -87,7 +87,8 @@ include scripts/checks.mk
 
 # SIGN-OFF
 # Rebuilds the five levels to GDS with their views, runs the sign-off command on them side by
-# side and then the project's own checks on each. Everything runs even after a miss, so one
+# side and then the project's own checks on each, the check of each level's timing models
+# against its layout, and the SRAM test on the RTL and on revision A's final netlist. Everything runs even after a miss, so one
 # report shows them all. SIGNOFF_FLAGS=--release applies the release bars. At most
 # SIGNOFF_JOBS sign-off runs share the machine, since each takes about 8 GB in its DRC step;
 # the memory in use is sampled every 10 s and its peak printed at the end.
@@ -119,6 +120,11 @@ signoff: gds revb views grade-gds grade-views eco1-sources eco1-synth eco1 eco1-
 	  SCAN_SHIFT_CHAINS=build/$(GRADE)/reports/scan_chains.rpt \
 	  FOUR_STATE_RTL="$(addprefix $(ECO1_DIR)/,$(RTL_FILES))" || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k check-views || status=1; \
+	$(MAKE) --no-print-directory -k grade-check-views || status=1; \
+	$(MAKE) --no-print-directory compact-check-views || status=1; \
+	$(MAKE) --no-print-directory compact-check-views-bad || status=1; \
+	$(MAKE) --no-print-directory -k sram-test sram-test-netlist sram-test-fault || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
 
