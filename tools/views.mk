@@ -29,6 +29,7 @@ VIEW_MODE_SDC = $(shell python3 -c 'import sys, tomllib; \
 define view_rules
 VIEW_SDC_func_$(1)  := $$(call VIEW_MODE_SDC,$(3),func)
 VIEW_SDC_shift_$(1) := $$(call VIEW_MODE_SDC,$(3),shift)
+$$(if $$(and $$(VIEW_SDC_func_$(1)),$$(VIEW_SDC_shift_$(1))),,$$(error no func or shift constraints in $(3)))
 VIEWS_DIR_$(1)  := $(2)/views
 VIEW_LIBS_$(1)  := $$(foreach corner,slow typ fast,$(2)/views/$(DESIGN_NAME)_$$(corner).lib) \
                    $$(foreach corner,$(VIEW_SHIFT_CORNERS),$(2)/views/$(DESIGN_NAME)_shift_$$(corner).lib)
