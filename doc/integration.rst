@@ -25,35 +25,136 @@ folders (sections below). Every set holds the same files:
    * - abstract
      - ``lgc.lef``
      - drive pins on the north edge
-   * - timing
+   * - timing, functional mode
      - ``lgc_slow.lib``, ``lgc_typ.lib``, ``lgc_fast.lib``
      - port budgets of 3.27 ns
+   * - timing, scan shift
+     - ``lgc_shift_slow.lib``, ``lgc_shift_fast.lib``
+     -
    * - netlist
      - ``lgc.v``
      - drive chain buffers
    * - parasitics
      - ``lgc_slow.spef``, ``lgc_typ.spef``, ``lgc_fast.spef``
      - drive nets
-   * - constraints
+   * - constraints, functional mode
      - ``lgc.sdc``
      - port budgets of 3.27 ns
+   * - constraints, scan shift
+     - ``lgc_shift.sdc``
+     -
 
-Each timing view is written in a session with only its own corner loaded,
-from constraints without a driving cell on the ports, so that the fast view
-carries fast clock-to-output delays. Revision B's constraints source revision
-A's and replace the pixel budgets, so its views are made from one flattened
-file. The timing model drops the block's exceptions that end on inner pins
-(the crossing and reset bounds), so the views time those arcs more tightly
-than the block's own sign-off does. The slow and fast SPEF are the typical
-extraction with capacitance scaled by 1.12 and 0.88, as the block's sign-off
-does.
+The constraints are plain SDC: one command a line, with literal values and
+object names, and no variable, condition, procedure or sourced file. Each is
+written from the level's constraint files on the routed layout, so every port
+budget names its reference register, the register nearest the mean clock
+arrival of its clock. The functional file holds the level's budgets: 2.55 ns
+outside the block on the pixel inputs and drive outputs in revision A, 3.27 ns
+in revision B, the grade, its ECO level and the derivative, and 9 ns on APB.
+The shift file holds both clocks at 40 ns (25 MHz) with ``scan_en`` and
+``scan_mode`` at 1. The static timing analyzer reads each file on the netlist
+with no warning.
 
-Every view is read back by OpenROAD (``build/lgc/reports/views_check.rpt``
-and ``build/lgc_revb/reports/views_check.rpt``). The read-back finds the
-abstract's supply pins on TopMetal1 only, the same signal pins in the abstract
-and in each Liberty model, annotated parasitics on every loaded driver, both
-clocks in the SDC, and every port of the revision's pin order on its edge in
-that order.
+Each timing model is written in a session with only its own corner loaded,
+from the mode's plain SDC without ``set_driving_cell``, so that the fast view
+carries fast clock-to-output delays and no arc counts a driver. The shift
+models stand at slow and fast, where shift timing is judged. The models leave
+out the exceptions between inner registers (the crossing bounds), which do not
+reach the ports. The reset bounds do, and a Liberty check cannot ignore clock
+latency, so the top level gives them on the block's pins:
+
+.. code-block:: tcl
+
+    set_max_delay 7.272 -ignore_clock_latency -from <source> -to [get_pins u_lgc/pix_rst_n]
+    set_max_delay 20.0 -ignore_clock_latency -from <source> -to [get_pins u_lgc/apb_rst_n]
+    set_false_path -hold -to [get_pins {u_lgc/pix_rst_n u_lgc/apb_rst_n}]
+
+The grade and its ECO level bound ``pix_rst_n`` at 6.734 ns, and the shift
+mode both resets at 20 ns. The models' setup tables for the two reset pins are
+written with ideal clocks, so they hold the delay to the first registers and
+their setup or recovery time alone, and the bound above counts nothing twice.
+The slow and fast SPEF are the typical extraction with capacitance scaled by
+1.12 and 0.88, as the block's sign-off does, because the kit ships one
+extraction rule set.
+
+Every view is read back by OpenROAD into ``reports/views_check.rpt`` beside
+each level's database. The read-back finds the abstract's supply pins on
+TopMetal1 only, the same signal pins in the abstract and in each of the five
+models, annotated parasitics on every loaded driver, both clocks in each SDC,
+and every port of the level's pin order on its edge in that order.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+``make check-views`` compares each model with its layout. A wrapper with one
+instance of the block and an ``sg13g2_buf_4`` on every input, and 20 fF on
+every output, is timed twice in each mode and corner that has a model: flat,
+with the final netlist and that corner's SPEF, and with the model. Both runs
+take the level's plain SDC; the model run gives each budget as a number, the
+reference register's clock arrival in the flat run added, and the reset bounds
+on the block's pins as above. The check fails where the model reads a port's
+setup or hold slack, or an APB read arc's delay, more than 10 ps better than
+flat, where a port or arc is timed in one run only, and where an input pin's
+capacitance differs from the flat net's load by more than 5% or 0.5 fF. It
+lists every port where the model reads more than 50 ps worse. The figures below
+are the worst over every port, model less flat (a positive figure is
+optimism), from the views of release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup, func slow / typ / fast, shift slow / fast (ps)
+     - hold, the same (ps)
+     - verdict
+   * - ``lgc``, ``lgc_revb``
+     - +16 / +14 / +11, +16 / +11
+     - +16 / +14 / +11, +16 / +11
+     - fails at the APB ports
+   * - ``lgc_148``
+     - +20 / +17 / +15, +20 / +15
+     - +20 / +17 / +15, +20 / +15
+     - fails at the APB ports
+   * - ``lgc_148_eco1``
+     - +20 / +17 / +15, +20 / +15
+     - +20 / +17 / +15, +20 / +15
+     - fails at the APB ports
+   * - ``lgc_compact``
+     - +7 / +6 / +5, +7 / +5
+     - +7 / +6 / +5, +7 / +5
+     - passes
+
+The optimism has one cause. ``apb_clk`` enters on the south edge and runs as
+one long wire to its first tree buffer: 109 fF of net in revisions A and B,
+131 fF in the grade, 77 fF in the derivative. A Liberty pin holds that net as
+one lumped capacitance, and the top level's driver reads later through it
+than through the routed RC net (0.2198 against 0.2091 ns for
+``sg13g2_buf_4`` at slow in revision B), while the model's arcs start from an
+ideal ramp at the pin. Every APB-clocked port therefore reads 11 to 20 ps too
+much setup slack on its inputs and too much hold slack on its outputs with the
+model. The model cannot remove it. The top level should allow 20 ps of extra
+uncertainty on ``apb_clk`` at the block's ports, or drive ``apb_clk`` with a
+stronger buffer at the pin, and time the APB interface flat at its sign-off.
+The pixel clock enters through a trunk buffer at its pin (19 fF of net), and
+no port of the pixel clock reads more than 6 ps better.
+
+The model reads worse than flat in three places:
+
+- The reset pins, by up to 0.13 ns of setup in the shift mode of the
+  derivative: the ideal-clock tables time the first registers' setup against
+  an ideal clock edge.
+- The ECO level's 18 duty-floor outputs (bits 0 to 2 of every duty), by 0.5
+  to 1.3 ns of setup: the floor reads other drive outputs' nets back inside
+  the block, and the model tool's clock-to-output arcs through those nets are
+  longer than any path the same tool reports in the layout (4.98 against
+  4.04 ns for ``drv_data[0]`` at slow). With the model these outputs read
+  -0.26 ns at the 3.27 ns budget; the layout has +0.815 ns at sign-off. Time
+  them flat.
+- Otherwise by at most 24 ps, at APB ports on the other side of the same
+  clock pin effect.
+
+Each level's report is ``reports/views_compare.rpt`` beside its database, with
+every failing and every listed port.
 
 Pins
 ----
@@ -135,15 +236,11 @@ Level ``lgc_148`` is the same RTL laid out for a 6.734 ns ``pix_clk``
 2200 x 1125 total. It has revision B's die, pins and pin order, so it drops
 into the same slot of the second stepping; only its layout inside differs.
 ``make grade-gds`` builds it in ``build/lgc_148/`` and ``make grade-views``
-writes the same set of views as the revisions into ``build/lgc_148/views/``
-(``lgc.gds``, ``lgc.lef``, ``lgc_slow.lib``, ``lgc_typ.lib``,
-``lgc_fast.lib``, ``lgc.v``, ``lgc_slow.spef``, ``lgc_typ.spef``,
-``lgc_fast.spef`` and ``lgc.sdc``), read back into
-``build/lgc_148/reports/views_check.rpt``. Its constraints are
+writes the same set of views as the revisions into ``build/lgc_148/views/``,
+read back into ``build/lgc_148/reports/views_check.rpt``. Its constraints are
 ``constraints/lgc_148_func.sdc``: the released file at the grade's period, the
 3.27 ns pixel budgets and a 1.0 ns slew limit on every net. The crossing and
-reset bounds follow the period. The views' SDC is Tcl that sets the period in
-a variable at its top.
+reset bounds follow the period.
 
 The top level's budgets are those of revision B: at most 3.27 ns outside the
 block on the pixel inputs and drive outputs, and 9 ns on APB, counted from
@@ -202,7 +299,9 @@ writes the level's views into ``build/lgc_148_eco1/views/`` (the same files as
 the grade's) and reads them back into
 ``build/lgc_148_eco1/reports/views_check.rpt``. The drive outputs keep their
 3.27 ns budget with less margin than the grade's, because the floor adds two
-to four gates between each drive register and its pin.
+to four gates between each drive register and its pin. The level's timing
+models read the 18 floor outputs 0.5 to 1.3 ns worse than the layout (section
+Views), so the top level should time them flat.
 
 Compact derivative
 ------------------
@@ -252,9 +351,7 @@ Spans and pitches are taken from the pins' origins.
 
 ``make compact-gds`` builds the level in ``build/lgc_compact/`` and ``make
 compact-views`` writes the same views as the other levels into
-``build/lgc_compact/views/`` (``lgc.gds``, ``lgc.lef``, ``lgc_slow.lib``,
-``lgc_typ.lib``, ``lgc_fast.lib``, ``lgc.v``, ``lgc_slow.spef``,
-``lgc_typ.spef``, ``lgc_fast.spef`` and ``lgc.sdc``) and reads them back into
+``build/lgc_compact/views/`` and reads them back into
 ``build/lgc_compact/reports/views_check.rpt``. Its constraints are
 ``constraints/lgc_compact_func.sdc``: revision A's file with the 3.27 ns pixel
 budgets and a 1.0 ns slew limit on every net. The top level's budgets are
@@ -305,4 +402,56 @@ Eight scan chains are stitched in the layout: ``scan_in[k]`` to
 ``scan_out[k]``, chains 0 to 6 on ``pix_clk`` and chain 7 on ``apb_clk``.
 ``scan_en`` opens the clock gates and disables the SRAMs; ``scan_mode``
 bypasses the reset synchronizers. In functional operation both are held at 0.
-The SRAMs' BIST ports are tied off inside the block.
+The shift views (``lgc_shift_slow.lib``, ``lgc_shift_fast.lib`` and
+``lgc_shift.sdc``) time the chains with both pins at 1 and both clocks at
+25 MHz; each scan input and output has a budget of 10 ns outside the block.
+
+The SRAMs' BIST ports are tied off inside the block, so the SRAMs are tested
+in production through the APB port. The test is a testbench of its own
+(``tb/lgc_sram_tb.sv``; ``make sram-test`` runs it on the RTL and ``make
+sram-test-netlist`` on revision A's final netlist) from which the tester
+pattern is made. It holds ``scan_en``, ``scan_mode`` and ``pix_valid`` low,
+resets both domains as above, and runs ``pix_clk`` at 137.5 MHz and
+``apb_clk`` at 50 MHz. A table write lands in both lanes, so each table is
+tested in both lanes at once, and every entry is read back from each lane in
+two halves. The march is March C- with a solid and a checkerboard background,
+then write, read, write inverse and read inverse with column stripes 2 to 32
+columns wide, so that any two columns of a word are written to opposite values
+at least once: 40 operations per word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - tested
+     - not tested
+   * - SRAMs and entries
+     - all ten, 256 entries each, in both address orders
+     -
+   * - columns
+     - bank A 59:0, bank B 47:0, interpolation tables 47:0 (129,024 of
+       139,264 bits)
+     - bank A 63:60 and bank B 63:48, which are tied low, masked off and
+       never read
+   * - data paths
+     - APB to the data inputs of every SRAM, and every SRAM output through
+       its pin register to ``apb_prdata``
+     - the pixel-side address and select terms, left to scan
+   * - faults
+     - stuck-at, transition, address decoder, coupling between words and
+       between the columns of a word
+     - data retention (no pause), reads disturbing a cell (in part only),
+       accesses in consecutive ``pix_clk`` cycles, and the macros' BIST
+       multiplexers and read delay setting
+   * - tester time at 50 MHz APB
+     - 153,600 transfers, 1,281,477 ``apb_clk`` cycles (25.63 ms) in
+       simulation; 26.11 ms with every access at its upper wait-state bound
+     -
+
+The tester time counts two cycles per transfer and the wait states of the
+interface specification, section "APB transfers": none for a half 0 write, 6
+to 7 for a half 1 write and 7 to 8 for a table read, with no idle cycle
+between transfers. Accesses to one SRAM are at least about 22 ``pix_clk``
+cycles apart, but each read word is still captured one ``pix_clk`` period
+after the SRAM's clock edge, so the read access time is tested at the tester's
+``pix_clk``.

@@ -285,11 +285,38 @@ Own checks
        25.2 um (444 of 444 VDD points off their straps), a wrong die size
        and a missing DEF
    * - ``flow/views_check.tcl``
-     - every view of a revision reads back, the models hold the abstract's
-       pins, and every port of the revision's pin order lies on its edge in
+     - every view of a level reads back, the five models hold the abstract's
+       pins, and every port of the level's pin order lies on its edge in
        that order
      - revision B's views against the earlier pin order (53 ports out of
        place)
+   * - ``flow/views_sdc_check.tcl`` (in ``make views``)
+     - each plain SDC of a level is read by the static timing analyzer on
+       the hand-off netlist with no warning and finds both clocks
+     - a copy of the derivative's ``lgc.sdc`` with ``pix_rst_n`` spelled
+       ``pix_reset_n`` (three warnings: port not found, and no valid object
+       for ``-from``)
+   * - ``scripts/views_compare.py`` (``make check-views``,
+       ``grade-check-views``, ``compact-check-views``)
+     - each level's models against a flat timing of its layout, port by port
+       and arc by arc, in the functional mode at slow, typical and fast and
+       in shift at slow and fast: no port or APB read arc more than 10 ps
+       better with the model, none timed in one run only, and every input
+       pin's capacitance within 5% or 0.5 fF of the flat net's load
+     - the derivative's slow model with the setup check of ``pix_valid``
+       20 ps faster (``make compact-check-views-bad``, which passes only when
+       the check fails there): ``FAIL pix_valid: setup +1.798 ns with the
+       model, +1.777 ns flat``, in the functional mode at slow alone
+   * - ``tb/lgc_sram_tb.sv`` (``make sram-test``, ``sram-test-netlist``)
+     - the production march of all ten SRAMs over APB, with every read word
+       of both lanes compared, passes on the RTL (about 20 s) and on revision
+       A's final netlist (about a minute): 153,600 transfers and 1,281,477
+       ``apb_clk`` cycles
+     - a stuck-at-0 cell (lane 1 green interpolation table, entry 173, bit
+       41) and a bridge that pulls bit 40 of bank A entry 90 high with bit 8,
+       each injected into the RTL's SRAM model (``make sram-test-fault``,
+       which passes only when each run fails and names that cell alone); only
+       the 32-column stripe finds the bridge
    * - ``worst_paths.py`` (``make worst-paths``)
      - lists the worst setup and hold paths from the sign-off reports for
        the run records

@@ -211,3 +211,14 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - 584,006 (A), 585,024 (B), 638,585 (grade and ECO), 635,283 (compact)
      - `release-1.3 <release-1.3.rst>`_
+   * - release-1.4
+     - five levels from a clean clone, SIGNOFF PASS with the release bars;
+       views checked against the layouts (fails at the APB ports on four
+       levels), SRAM test
+     - +0.376 (A), +0.358 (B), +0.651 (grade and ECO), +0.772 (compact)
+     - 0
+     - +0.109 (A, B), +0.121 (grade and ECO), +0.115 (compact), fast
+     - unchanged layouts
+     - 0
+     - unchanged
+     - `release-1.4 <release-1.4.rst>`_

@@ -14,16 +14,21 @@ takes the standard 2200 x 1125 timing at 120 Hz, and in a compact derivative
 
 ## Status
 
-**Release 1.3 is signed off.** A clean clone of commit 0ab7af0, built from
+**Release 1.4 is signed off.** A clean clone of commit db167dc, built from
 an empty folder with `make signoff SIGNOFF_FLAGS=--release`, gave SIGNOFF
 PASS with the release bars on all five levels (revision A 30 checks,
 revision B 31 with the frozen check, the 148.5 MHz grade 30, its ECO level
 31 with the frozen check, the compact derivative 30), the own checks passed
-on each, and every main figure lay within 2% of `runs/signoff.csv`, in 43
-minutes 45 seconds with at most 38.6 GB of memory in use
-([release-1.3](runs/release-1.3.rst)). Revisions A and B, the grade and its
-ECO level rebuilt to the same final layouts as release 1.2. Nothing is
-pending.
+on each, every main figure lay within 2% of `runs/signoff.csv`, and all five
+final layouts are those of release 1.3, in 59 minutes 46 seconds with at most
+38.4 GB of memory in use ([release-1.4](runs/release-1.4.rst)). The release
+adds plain SDC and scan shift timing models to every level's views, the check
+of each level's models against its layout, and a production test of the ten
+SRAMs over APB, which passed on the RTL and on revision A's final netlist
+(26.1 ms on the tester at 50 MHz APB). The views check passes on the compact
+derivative and **fails** on revisions A and B, the grade and its ECO level,
+where the models read 11 to 20 ps more slack than the layout at the APB ports
+(known weaknesses). Nothing is pending.
 
 - **RTL freeze** is at commit 87e7d2e. The released RTL is unchanged; the ECO
   level's RTL change is a patch in `eco/lgc_148_eco1/`.
@@ -63,17 +68,14 @@ pending.
 - `make views` writes the hand-off views of all five levels, each read back
   (`make grade-views` and `make compact-views` those of the grade with its
   ECO level and of the derivative alone); the integration notes list them.
-- CI (`.ci/run`, which runs `make test`) passed from clean clones of
-  0ab7af0 in 8 minutes 35 seconds, beside the release run, and of 4b79d21 in
-  8 minutes 11 seconds, each with an empty `HOME`; it now also places the compact derivative and runs its floorplan
-  and stage checks and an early sign-off. The commits after 0ab7af0 change
-  documents, run records and `make views`, which now also writes the grade's
-  and the derivative's views (the release run wrote them through `make
-  signoff`).
+- CI (`.ci/run`, which runs `make test`) passed from a clean clone of
+  db167dc in 8 minutes 58 seconds, beside the release run, with an empty
+  `HOME`. The views check and the SRAM test stay out of CI. The commits after
+  db167dc change documents and run records only.
 
 ## Targets and results
 
-Revisions A and B, from runs release-1.0 to release-1.3 (the same layouts and figures):
+Revisions A and B, from runs release-1.0 to release-1.4 (the same layouts and figures):
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
@@ -95,7 +97,7 @@ Revisions A and B, from runs release-1.0 to release-1.3 (the same layouts and fi
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30 and 17 of 20 | same RTL |
 
 The grade, level `lgc_148`, with its spare field, and its ECO level
-`lgc_148_eco1`, from runs release-1.2 and release-1.3 (the layouts of runs
+`lgc_148_eco1`, from runs release-1.2 to release-1.4 (the layouts of runs
 spares-148 and eco1-layout). Slack is the worst over every endpoint of the mode.
 
 | target | specification of the grade | `lgc_148` | `lgc_148_eco1` |
@@ -117,7 +119,7 @@ spares-148 and eco1-layout). Slack is the worst over every endpoint of the mode.
 | DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
 
 The compact derivative, level `lgc_compact`, from runs signoff-compact and
-release-1.3 (the adopted layout of run place-compact-1, the same final DEF). Slack is the worst over every
+release-1.3 and release-1.4 (the adopted layout of run place-compact-1, the same final DEF). Slack is the worst over every
 endpoint of the mode.
 
 | target | specification of the derivative | `lgc_compact` |
@@ -163,9 +165,31 @@ endpoint of the mode.
   of 13,351 compare points; those (carry-save product registers of the
   cross-correction) rest on random runs of 20,000 cycles; in the grade 169
   do, and in its ECO level 168.
-- The timing views leave out the exceptions that end on inner pins, and the
-  slow and fast SPEF are scaled from the typical extraction. The views' SDC
-  is Tcl that sets the pixel period in a variable.
+- The kit ships one extraction rule set, so the views' slow and fast SPEF
+  are the typical extraction with every capacitance scaled by 1.12 and 0.88
+  and the resistance unchanged, as sign-off scales its own. A top level that reads them
+  times the block's wires at the slow and fast corners by that one factor,
+  not by a corner's own extraction, so wire-dominated paths, such as the
+  long `apb_clk` input net and the drive outputs' nets, are only as good as
+  the scaling.
+- The timing models of revisions A and B, the grade and its ECO level fail
+  the views check at the APB ports: the model reads 11 to 20 ps more slack
+  than the layout, because `apb_clk` runs from its pin to its first tree
+  buffer as one long net (109 fF in A and B, 131 fF in the grade) that a
+  Liberty pin holds as one lumped capacitance. The derivative's net is
+  77 fF and its models pass (7 ps at most). The integration notes ask the top
+  level for 20 ps of extra uncertainty on `apb_clk` at the block's ports.
+- The ECO level's models read its 18 duty-floor outputs 0.5 to 1.3 ns worse
+  than the layout: the floor reads other drive outputs' nets back, and the
+  model tool's arcs through those nets are longer than any path in the layout
+  (-0.26 ns against +0.815 ns at the 3.27 ns budget); the top level should
+  time them flat.
+- The reset bounds ignore clock latency, which a Liberty check cannot, so the
+  top level must give them on the block's reset pins as the integration notes
+  show; without them the models check the resets against the clock period.
+- The SRAM test leaves data retention, reads that disturb a cell (in part),
+  accesses in consecutive `pix_clk` cycles and the macros' BIST multiplexers
+  untested, and bank A's columns 63:60 and bank B's 63:48 are never written.
 - IR drop assumes a top-level TopMetal2 grid at a 100 um pitch per rail that
   feeds every strap crossing; the top level's own drop is not included.
 - The first global route still reports 2 tracks of overflow in revision A
@@ -215,8 +239,8 @@ endpoint of the mode.
 
 | command | does |
 |---|---|
-| `make`, `make views` | the whole flow to GDS for revision A, the grade and the compact derivative, revision B's ECO and the grade's, and the hand-off views of all five (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) in `build/lgc/views/`, `build/lgc_revb/views/`, `build/lgc_148/views/`, `build/lgc_148_eco1/views/` and `build/lgc_compact/views/`, each read back |
-| `make signoff` | rebuilds the five levels from RTL to GDS with their views, runs the sign-off command on them side by side (at most four at a time, `SIGNOFF_JOBS`) with the peak memory in use, the own checks on each, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make`, `make views` | the whole flow to GDS for revision A, the grade and the compact derivative, revision B's ECO and the grade's, and the hand-off views of all five (GDS, LEF, functional Liberty at three corners and shift Liberty at two, netlist, SPEF, plain SDC for both modes) in `build/lgc/views/`, `build/lgc_revb/views/`, `build/lgc_148/views/`, `build/lgc_148_eco1/views/` and `build/lgc_compact/views/`, each read back |
+| `make signoff` | rebuilds the five levels from RTL to GDS with their views, runs the sign-off command on them side by side (at most four at a time, `SIGNOFF_JOBS`) with the peak memory in use, the own checks on each, the views check and the SRAM test, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make test` | the test command, which CI runs, for revision A and for the grade: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout; for the ECO level its benches, coverage and mutants on the patched RTL and an early sign-off on its synthesized netlist; and for the compact derivative placement, floorplan and stage checks and an early sign-off |
 | `make eco1`, `make eco1-compare-gds` | the grade's metal-only ECO into `build/lgc_148_eco1/`, and the mask-by-mask comparison of its GDS with the grade's |
 | `make eco1-function`, `make eco1-bench` | the ECO level's benches, coverage and mutants through the sign-off command, or its floor bench alone in the simulator |
@@ -263,7 +287,20 @@ a bad input:
 - the mask-by-mask comparison of the ECO level's GDS with the grade's, which
   fails on any changed mask outside Metal1 to Metal3 and Via1 and Via2 (`make
   eco1-compare-gds`, seen to fail on a GDS with one Activ shape moved, `make
-  eco1-compare-gds-bad`).
+  eco1-compare-gds-bad`);
+- each level's timing models against a flat timing of its layout, in a
+  wrapper with an `sg13g2_buf_4` on every input and 20 fF on every output,
+  port by port in the functional mode at three corners and in shift at two:
+  no port or APB read arc more than 10 ps better with the model, none timed
+  in one run only, every input pin's capacitance within 5% (`make
+  check-views`, `grade-check-views`, `compact-check-views`; seen to fail on a
+  model with one arc 20 ps faster, `make compact-check-views-bad`), and each
+  plain SDC read back with no warning (in `make views`);
+- the production test of the ten SRAMs over APB, a march of 40 operations
+  per word with every read word of both lanes compared, on the RTL and on
+  revision A's final netlist (`make sram-test`, `make sram-test-netlist`;
+  seen to fail on a stuck-at and a bridging fault in one SRAM cell, `make
+  sram-test-fault`).
 
 `make sram-pin-slew`, `make signoff-classes` and `make signoff-classes-hold`
 read the sign-off run's netlist and parasitics and list the worst SRAM pin
