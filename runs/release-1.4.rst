@@ -236,5 +236,6 @@ CI
 --
 
 CI (``.ci/run``, which runs ``make test``) passed on a clean clone of db167dc
-with an empty ``HOME`` in 8 minutes 58 seconds. The views check and the SRAM
+with an empty ``HOME`` in 8 minutes 58 seconds, and on ce226e2, the commit of
+this record, in 9 minutes 11 seconds. The views check and the SRAM
 test need routed layouts or take minutes, so they stay out of CI.

@@ -68,9 +68,9 @@ where the models read 11 to 20 ps more slack than the layout at the APB ports
 - `make views` writes the hand-off views of all five levels, each read back
   (`make grade-views` and `make compact-views` those of the grade with its
   ECO level and of the derivative alone); the integration notes list them.
-- CI (`.ci/run`, which runs `make test`) passed from a clean clone of
-  db167dc in 8 minutes 58 seconds, beside the release run, with an empty
-  `HOME`. The views check and the SRAM test stay out of CI. The commits after
+- CI (`.ci/run`, which runs `make test`) passed from clean clones of
+  db167dc in 8 minutes 58 seconds, beside the release run, and of ce226e2,
+  which records it, in 9 minutes 11 seconds, each with an empty `HOME`. The views check and the SRAM test stay out of CI. The commits after
   db167dc change documents and run records only.
 
 ## Targets and results
