@@ -75,6 +75,12 @@ if {$step eq "model"} {
   report_checks -path_delay min_max -format end
   write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_LIB)
 
+  # Outputs that read the net of another output get their clock arcs from flat timing at the
+  # model's table points (flow/reader_arcs.tcl); scripts/model_bounds.py puts them in.
+  source [file join [file dirname [info script]] reader_arcs.tcl]
+  set readers [write_reader_arcs $::env(VIEW_LIB) $::env(VIEW_SDC) $::env(VIEW_READER_ARCS)]
+  puts "reader arcs: $readers outputs read other outputs"
+
   # The reset bounds ignore clock latency, which a check against the clock pin cannot. A
   # second model with ideal clocks gives those pins' setup tables without the tree.
   unset_propagated_clock [all_clocks]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Give a timing model's reset pins the tables that their bound needs.
+"""Give a timing model's reset pins and its outputs that read other outputs the tables they need.
 
 The plain SDC bounds each reset from its port to the registers with set_max_delay and
 -ignore_clock_latency. Written with the built clock tree, the model's setup check of a reset
@@ -7,10 +7,19 @@ pin has the tree's latency folded in, so a bound on that pin at the top level, w
 clock latency, would count it once too often. For each bounded port the setup tables are
 therefore taken from a second model written with ideal clocks, which hold the data delay and
 the registers' setup or recovery time alone. The top level bounds the pin as the integration
-notes say. Every other line of the model is kept.
+notes say.
+
+An output whose logic reads the net of another output port gets its clock arcs from flat
+timing (flow/reader_arcs.tcl), since the model writer times the paths that pass the other
+port with that port at the top of its driver's load axis. Of the two arcs that the writer
+gives such an output from one clock edge, the one with the larger delays becomes the latest
+flat arrival at each point of its tables and the other the earliest, so that a reader that
+takes the larger arc for setup and the smaller for hold gets the layout's figures. Every other
+line of the model is kept.
 """
 
 import argparse
+import math
 import re
 import sys
 
@@ -42,6 +51,8 @@ def templates(text):
         indices = {}
         for index in re.finditer(r"index_(\d)\(\"([^\"]*)\"\)", body):
             indices[int(index.group(1))] = numbers(index.group(2))
+        indices["variables"] = [variable.group(2) for variable in
+                                sorted(re.finditer(r"variable_(\d) : (\w+);", body), key=lambda v: v.group(1))]
         found[match.group(1)] = indices
     return found
 
@@ -103,6 +114,94 @@ def format_values(rows, indent):
     return "values(" + (",\\\n" + indent).join(f'"{line}"' for line in lines) + ");"
 
 
+def read_reader_arcs(path):
+    """{(port, clock port): {(slew, load, transition): (late, early)}} from flow/reader_arcs.tcl."""
+    arcs = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                sys.exit(f"model_bounds: unparsed line in {path}: {line.strip()}")
+            port, clock, slew, load, transition, late, early = fields
+            arcs.setdefault((port, clock), {})[(float(slew), float(load), transition)] = (float(late), float(early))
+    return arcs
+
+
+def clock_arc_groups(text, port, clock):
+    """Timing groups of port's arcs from the rising edge of clock: [(start, end)]."""
+    pin = re.search(r'pin\("%s"\)\s*\{' % re.escape(port), text)
+    if not pin:
+        sys.exit(f"model_bounds: no pin {port}")
+    pin_end = block_end(text, pin.start())
+    groups = []
+    for timing in re.finditer(r"timing\(\)\s*\{", text[pin.start():pin_end]):
+        start = pin.start() + timing.start()
+        end = block_end(text, start)
+        body = text[start:end]
+        if f'related_pin : "{clock}";' in body and re.search(r"timing_type : rising_edge;", body):
+            groups.append((start, end))
+    return groups
+
+
+def arc_table(arcs, port, axes, transition, role):
+    """A cell_rise or cell_fall table by clock slew and total load, from the flat arrivals."""
+    names = axes["variables"]
+    if sorted(names) != ["input_net_transition", "total_output_net_capacitance"]:
+        sys.exit(f"model_bounds: a clock arc table of {port} is by {names}, not by clock slew and load")
+    rows, columns = axes[1], axes.get(2, [0.0])
+    table = []
+    for first in rows:
+        row = []
+        for second in columns:
+            point = dict(zip(names, (first, second)))
+            key = (point["input_net_transition"], point["total_output_net_capacitance"], transition)
+            found = [value for (slew, load, edge), value in arcs.items()
+                     if edge == transition and math.isclose(slew, key[0], abs_tol=1e-6)
+                     and math.isclose(load, key[1], abs_tol=1e-6)]
+            if len(found) != 1:
+                sys.exit(f"model_bounds: no flat arrival of {port} at clock slew {key[0]}, load {key[1]}, {transition}")
+            row.append(found[0][0 if role == "late" else 1])
+        table.append(row)
+    return table
+
+
+def reader_edits(model, model_templates, reader_arcs):
+    edits = []
+    for (port, clock), arcs in sorted(reader_arcs.items()):
+        groups = clock_arc_groups(model, port, clock)
+        if len(groups) != 2:
+            sys.exit(f"model_bounds: {port} has {len(groups)} arcs from the rising edge of {clock}, not two")
+        tables = []
+        for start, end in groups:
+            body = model[start:end]
+            found = {}
+            for table in re.finditer(r"cell_(rise|fall)\((\w+)\)\s*\{", body):
+                table_start = start + table.start()
+                found[table.group(1)] = (table.group(2), table_start, block_end(model, table_start))
+            if set(found) != {"rise", "fall"}:
+                sys.exit(f"model_bounds: an arc of {port} from {clock} lacks cell_rise or cell_fall")
+            tables.append(found)
+        means = [sum(sum(row) / len(row) for row in read_values(model[tables[i]["rise"][1]:tables[i]["rise"][2]]))
+                 for i in range(2)]
+        late = 0 if means[0] >= means[1] else 1
+        for index, found in enumerate(tables):
+            role = "late" if index == late else "early"
+            for transition, (template, start, end) in found.items():
+                axes = model_templates[template]
+                values = arc_table(arcs, port, axes, transition, role)
+                old = read_values(model[start:end])
+                body = model[start:end]
+                match = re.search(r"values\(.*?\);", body, re.S)
+                indent = re.search(r"\n([ \t]*)\"", body[match.start():]).group(1) if "\n" in match.group(0) else " "
+                edits.append((start + match.start(), start + match.end(), format_values(values, indent)))
+                print(f"model_bounds: {port} cell_{transition} from {clock}, {role} arc from flat timing: "
+                      f"{old[0][0]:.3f} -> {values[0][0]:.3f} ns at the first point, "
+                      f"largest change {max(abs(a - b) for r, s in zip(old, values) for a, b in zip(r, s)):.3f} ns")
+    return edits
+
+
 def bounds(sdc):
     """{port: clock} from the plain SDC's reset bounds."""
     with open(sdc) as handle:
@@ -126,6 +225,8 @@ def main():
     parser.add_argument("--model", required=True, help="model written with the built clock tree")
     parser.add_argument("--ideal", required=True, help="model written with ideal clocks")
     parser.add_argument("--sdc", required=True, help="plain SDC that the models were written from")
+    parser.add_argument("--reader-arcs", required=True,
+                        help="flat arrivals of the outputs that read other outputs (flow/reader_arcs.tcl)")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -151,6 +252,10 @@ def main():
             print(f"model_bounds: {port} {edge} setup against {clock} from the ideal-clock model")
     if not edits:
         sys.exit(f"model_bounds: no reset bound in {args.sdc}")
+    reader_arcs = read_reader_arcs(args.reader_arcs)
+    edits.extend(reader_edits(model, model_templates, reader_arcs))
+    if not reader_arcs:
+        print(f"model_bounds: no output reads another output ({args.reader_arcs})")
     for start, end, text in sorted(edits, reverse=True):
         model = model[:start] + text + model[end:]
     with open(args.output, "w") as handle:
