@@ -88,8 +88,10 @@ include scripts/checks.mk
 # SIGN-OFF
 # Rebuilds the five levels to GDS with their views, runs the sign-off command on them side by
 # side and then the project's own checks on each, the check of each level's timing models
-# against its layout, and the SRAM test on the RTL and on revision A's final netlist. Everything runs even after a miss, so one
-# report shows them all. SIGNOFF_FLAGS=--release applies the release bars. At most
+# against its layout, and the SRAM test on the RTL and on revision A's final netlist. A miss of
+# the views check that a row views/LEVEL/CLOCK of signoff/pending covers is reported as open
+# and passes; the grade's results, judged against its rows 5 ps lower, must fail. Everything
+# runs even after a miss, so one report shows them all. SIGNOFF_FLAGS=--release applies the release bars. At most
 # SIGNOFF_JOBS sign-off runs share the machine, since each takes about 8 GB in its DRC step;
 # the memory in use is sampled every 10 s and its peak printed at the end.
 SIGNOFF_FLAGS ?=
@@ -124,6 +126,7 @@ signoff: gds revb views grade-gds grade-views eco1-sources eco1-synth eco1 eco1-
 	$(MAKE) --no-print-directory -k grade-check-views || status=1; \
 	$(MAKE) --no-print-directory compact-check-views || status=1; \
 	$(MAKE) --no-print-directory compact-check-views-bad || status=1; \
+	$(MAKE) --no-print-directory grade-check-views-rows-bad || status=1; \
 	$(MAKE) --no-print-directory -k sram-test sram-test-netlist sram-test-fault || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status

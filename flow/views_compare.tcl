@@ -109,22 +109,29 @@ foreach port [get_ports *] {
   }
   set load [expr {$high ne "" ? max($low, $high) : $low}]
   if {$name in $clock_ports} {
-    puts $results [format "port\t%s\t%s\tclock\tclock\t%.6f" $name [get_property $port direction] $load]
+    puts $results [format "port\t%s\t%s\tclock\tclock\t%.6f\t-\t-" $name [get_property $port direction] $load]
     continue
   }
+  # The clock of a port's worst path is the clock of its input or output delay.
   set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set clock_side [expr {$side eq "-from" ? "startpoint_clock" : "endpoint_clock"}]
   set setup INF
   set hold INF
+  set setup_clock -
+  set hold_clock -
   foreach {delay variable} {max setup min hold} {
     set ends [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
     foreach end $ends {
       set slack [expr {[$end slack] * 1e9}]
       if {[set $variable] eq "INF" || $slack < [set $variable]} {
         set $variable $slack
+        set clock [get_property $end $clock_side]
+        set ${variable}_clock [expr {$clock eq "" ? "-" : [get_name $clock]}]
       }
     }
   }
-  puts $results [format "port\t%s\t%s\t%s\t%s\t%.6f" $name [get_property $port direction] $setup $hold $load]
+  puts $results [format "port\t%s\t%s\t%s\t%s\t%.6f\t%s\t%s" $name [get_property $port direction] $setup $hold $load \
+                   $setup_clock $hold_clock]
 }
 
 # COMBINATIONAL APB READ ARCS
@@ -137,7 +144,9 @@ foreach port [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata
     set path [$end path]
     set start [$path start_path]
     set delay [expr {([$end data_arrival_time] - [$start arrival]) * 1e9}]
-    puts $results [format "arc\t%s\t%s\t%.6f" $name [get_full_name [$end pin]] $delay]
+    set clock [get_property $end startpoint_clock]
+    puts $results [format "arc\t%s\t%s\t%.6f\t%s" $name [get_full_name [$end pin]] $delay \
+                     [expr {$clock eq "" ? "-" : [get_name $clock]}]]
   }
 }
 close $results
