@@ -38,7 +38,8 @@ proc first_values {text port kind} {
   set start [string first "pin(\"$port\")" $text]
   set end [string first "pin(" $text [expr {$start + 5}]]
   set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
-  return [lmap {match value} [regexp -all -inline "${kind}\\(\\w+\\) \\{\\s*values\\(\"(\[-0-9.eE+\]+)" $body] {set value}]
+  set pattern [format {%s\(\w+\)\s*\{\s*values\("([-0-9.eE+]+)} $kind]
+  return [lmap {match value} [regexp -all -inline $pattern $body] {set value}]
 }
 
 puts $report [format "%-14s %-5s %9s %9s %12s %12s %12s  %s" port edge "early arc" "late arc" "flat early" \
