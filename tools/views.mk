@@ -22,7 +22,7 @@ VIEW_MODE_SDC = $(shell python3 -c 'import sys, tomllib; \
   modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
   print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[2])))' $(1) $(2))
 
-.PHONY: views views-check check-views check-views-bad
+.PHONY: views views-check check-views check-views-bad check-views-rows-bad views-reader-trial
 
 # RULES FOR ONE LEVEL
 # $(1) name, $(2) folder of its final database, $(3) sign-off configuration, $(4) pin order
@@ -37,7 +37,7 @@ VIEW_NAMES_$(1) := $$(addprefix $(2)/views/$(DESIGN_NAME), .gds .lef .v .sdc _sh
                      $$(foreach corner,slow typ fast,_$$(corner).spef)) $$(VIEW_LIBS_$(1))
 VIEW_RUN_$(1)    = RESULTS_DIR=$(abspath $(2)) VIEWS_DIR=$(2)/views $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
-.PHONY: views-$(1) check-views-$(1) check-views-bad-$(1)
+.PHONY: views-$(1) check-views-$(1) check-views-bad-$(1) check-views-rows-bad-$(1) views-reader-trial-$(1)
 views-$(1): $$(VIEW_NAMES_$(1)) $(2)/reports/views_check.rpt
 check-views-$(1): $(2)/reports/views_compare.rpt
 
@@ -94,23 +94,25 @@ $(2)/views_model_shift.sdc: $(2)/views/$(DESIGN_NAME)_shift.sdc
 
 $$(foreach corner,slow typ fast,$(2)/views/$(DESIGN_NAME)_$$(corner).lib): \
     $(2)/views/$(DESIGN_NAME)_%.lib: $(2)/views/$(DESIGN_NAME)_%.spef $(2)/views_model_func.sdc $(2)/final.odb flow/views.tcl \
-    scripts/model_bounds.py
+    flow/reader_arcs.tcl scripts/model_bounds.py
 	@mkdir -p $(2)/views_models
 	VIEW_STEP=model VIEW_CORNER=$$* VIEW_SDC=$(2)/views_model_func.sdc VIEW_LIBRARY=$(DESIGN_NAME)_$$* \
 	  VIEW_LIB=$(2)/views_models/func_$$*.lib VIEW_LIB_IDEAL=$(2)/views_models/func_$$*_ideal.lib \
+	  VIEW_READER_ARCS=$(2)/views_models/func_$$*_readers.tsv \
 	  VIEW_LIB_FILES="$$(VIEW_LIB_FILES_$$*)" $$(VIEW_RUN_$(1)) -log $(2)/logs/views_model_$$*.log flow/views.tcl > /dev/null
 	$$(PYTHON_EXE) scripts/model_bounds.py --model $(2)/views_models/func_$$*.lib --ideal $(2)/views_models/func_$$*_ideal.lib \
-	  --sdc $(2)/views_model_func.sdc --output $$@
+	  --sdc $(2)/views_model_func.sdc --reader-arcs $(2)/views_models/func_$$*_readers.tsv --output $$@
 
 $$(foreach corner,$(VIEW_SHIFT_CORNERS),$(2)/views/$(DESIGN_NAME)_shift_$$(corner).lib): \
     $(2)/views/$(DESIGN_NAME)_shift_%.lib: $(2)/views/$(DESIGN_NAME)_%.spef $(2)/views_model_shift.sdc $(2)/final.odb \
-    flow/views.tcl scripts/model_bounds.py
+    flow/views.tcl flow/reader_arcs.tcl scripts/model_bounds.py
 	@mkdir -p $(2)/views_models
 	VIEW_STEP=model VIEW_CORNER=$$* VIEW_SDC=$(2)/views_model_shift.sdc VIEW_LIBRARY=$(DESIGN_NAME)_shift_$$* \
 	  VIEW_LIB=$(2)/views_models/shift_$$*.lib VIEW_LIB_IDEAL=$(2)/views_models/shift_$$*_ideal.lib \
+	  VIEW_READER_ARCS=$(2)/views_models/shift_$$*_readers.tsv \
 	  VIEW_LIB_FILES="$$(VIEW_LIB_FILES_$$*)" $$(VIEW_RUN_$(1)) -log $(2)/logs/views_model_shift_$$*.log flow/views.tcl > /dev/null
 	$$(PYTHON_EXE) scripts/model_bounds.py --model $(2)/views_models/shift_$$*.lib --ideal $(2)/views_models/shift_$$*_ideal.lib \
-	  --sdc $(2)/views_model_shift.sdc --output $$@
+	  --sdc $(2)/views_model_shift.sdc --reader-arcs $(2)/views_models/shift_$$*_readers.tsv --output $$@
 
 # ABSTRACT
 $(2)/views/$(DESIGN_NAME).lef: $(2)/final.odb flow/views.tcl
@@ -145,9 +147,12 @@ $(2)/reports/views_check.rpt: $$(VIEW_NAMES_$(1)) flow/views_check.tcl flow/view
 # A wrapper with one instance of the block is timed flat, with the final netlist and each
 # corner's parasitics, and with the block's timing model, under the same constraints, in
 # each mode and corner that has a model.
-$(2)/reports/views_compare.rpt: $$(VIEW_NAMES_$(1)) scripts/views_compare.py scripts/views_wrapper.py flow/views_compare.tcl
+# A miss that stays stands in the list of open items as a row views/LEVEL/CLOCK with its figure.
+$(2)/reports/views_compare.rpt: $$(VIEW_NAMES_$(1)) scripts/views_compare.py scripts/views_wrapper.py flow/views_compare.tcl \
+    $(VIEW_PENDING)
 	@mkdir -p $$(@D)
 	$$(PYTHON_EXE) scripts/views_compare.py --views $(2)/views --design $(DESIGN_NAME) --work $(2)/views_compare \
+	  --level $$(basename $$(notdir $(3))) --pending $(VIEW_PENDING) \
 	  --sta $(STA) --jobs $(VIEW_COMPARE_JOBS) --report $$@.new \
 	  --libs slow "$$(VIEW_LIB_FILES_slow)" --libs typ "$$(VIEW_LIB_FILES_typ)" --libs fast "$$(VIEW_LIB_FILES_fast)" \
 	  --cell-lib slow $$(firstword $$(VIEW_LIB_FILES_slow)) --cell-lib typ $$(firstword $$(VIEW_LIB_FILES_typ)) \
@@ -160,16 +165,47 @@ check-views-bad-$(1): $$(VIEW_NAMES_$(1)) scripts/views_compare.py scripts/views
 	$$(PYTHON_EXE) scripts/views_bad_model.py --model $(2)/views/$(DESIGN_NAME)_slow.lib --pin pix_valid \
 	  --clock pix_clk --faster 0.020 --output $(2)/views_compare_bad/$(DESIGN_NAME)_slow.lib
 	if $$(PYTHON_EXE) scripts/views_compare.py --views $(2)/views --design $(DESIGN_NAME) --work $(2)/views_compare_bad \
-	  --sta $(STA) --jobs $(VIEW_COMPARE_JOBS) --report $(2)/reports/views_compare_bad.rpt \
+	  --level $$(basename $$(notdir $(3))) --pending $(VIEW_PENDING) --sta $(STA) --jobs $(VIEW_COMPARE_JOBS) --report $(2)/reports/views_compare_bad.rpt \
 	  --libs slow "$$(VIEW_LIB_FILES_slow)" --libs typ "$$(VIEW_LIB_FILES_typ)" --libs fast "$$(VIEW_LIB_FILES_fast)" \
 	  --cell-lib slow $$(firstword $$(VIEW_LIB_FILES_slow)) --cell-lib typ $$(firstword $$(VIEW_LIB_FILES_typ)) \
 	  --cell-lib fast $$(firstword $$(VIEW_LIB_FILES_fast)) --model func slow $(2)/views_compare_bad/$(DESIGN_NAME)_slow.lib; \
 	then echo "check-views-bad: the check passed a model with a faster arc"; exit 1; fi
 	grep 'FAIL pix_valid' $(2)/reports/views_compare_bad.rpt
+
+# TRIAL
+# The model writer's first arc points of each output that reads other outputs, beside flat
+# arrivals with those outputs at their constrained load and at the top of their drivers' load
+# axis (flow/views_reader_trial.tcl), at the slow corner in the functional mode.
+views-reader-trial-$(1): $(2)/reports/views_reader_trial.rpt
+$(2)/reports/views_reader_trial.rpt: $(2)/views/$(DESIGN_NAME)_slow.spef $(2)/views_model_func.sdc $(2)/final.odb \
+    flow/views_reader_trial.tcl flow/reader_arcs.tcl
+	@mkdir -p $$(@D) $(2)/views_models
+	VIEW_SPEF=$(2)/views/$(DESIGN_NAME)_slow.spef VIEW_SDC=$(2)/views_model_func.sdc \
+	  TRIAL_MODEL=$(2)/views_models/trial_slow.lib TRIAL_LOAD=0.3 REPORT_FILE=$$@ \
+	  VIEW_LIB_FILES="$$(VIEW_LIB_FILES_slow)" $$(VIEW_RUN_$(1)) -log $(2)/logs/views_reader_trial.log \
+	  flow/views_reader_trial.tcl > /dev/null
+	cat $$@
+
+# The same timing results, judged against the level's rows with each figure 5 ps lower, must fail.
+check-views-rows-bad-$(1): $(2)/reports/views_compare.rpt
+	grep -q '^views/$$(basename $$(notdir $(3)))/' $(VIEW_PENDING) || \
+	  { echo "check-views-rows-bad: no row views/$$(basename $$(notdir $(3)))/CLOCK in $(VIEW_PENDING)"; exit 1; }
+	awk '$$$$1 ~ "^views/$$(basename $$(notdir $(3)))/" { $$$$2 = sprintf("%.3f", $$$$2 - 0.005) } { print }' \
+	  $(VIEW_PENDING) > $(2)/views_compare/pending_lowered
+	grep '^views/$$(basename $$(notdir $(3)))/' $(2)/views_compare/pending_lowered
+	if $$(PYTHON_EXE) scripts/views_compare.py --views $(2)/views --design $(DESIGN_NAME) --work $(2)/views_compare \
+	  --level $$(basename $$(notdir $(3))) --pending $(2)/views_compare/pending_lowered --reuse \
+	  --report $(2)/reports/views_compare_rows_bad.rpt \
+	  --libs slow "$$(VIEW_LIB_FILES_slow)" --libs typ "$$(VIEW_LIB_FILES_typ)" --libs fast "$$(VIEW_LIB_FILES_fast)" \
+	  --cell-lib slow $$(firstword $$(VIEW_LIB_FILES_slow)) --cell-lib typ $$(firstword $$(VIEW_LIB_FILES_typ)) \
+	  --cell-lib fast $$(firstword $$(VIEW_LIB_FILES_fast)) $$(VIEW_COMPARE_ARGS); \
+	then echo "check-views-rows-bad: the check passed with rows below the misses"; exit 1; fi
+	grep -m 3 'is beyond the' $(2)/reports/views_compare_rows_bad.rpt
 endef
 
 STA ?= sta
 VIEW_COMPARE_JOBS ?= 4
+VIEW_PENDING := signoff/pending
 VIEW_COMPARE_ARGS ?=
 
 # Revision A's make builds the views of both revisions, and the grade's make its own and those
@@ -182,6 +218,7 @@ views: views-reva views-revb
 views-check: $(RESULTS_DIR)/reports/views_check.rpt $(REVB_DIR)/reports/views_check.rpt
 check-views: check-views-reva check-views-revb
 check-views-bad: check-views-bad-reva
+check-views-rows-bad: check-views-rows-bad-reva
 else ifeq ($(LEVEL),$(GRADE))
 $(eval $(call view_rules,level,$(RESULTS_DIR),$(SIGNOFF_CONFIG),$(VIEW_PIN_ORDER)))
 $(eval $(call view_rules,eco1,$(ECO1_DIR),signoff/$(ECO1).toml,$(VIEW_PIN_ORDER)))
@@ -190,6 +227,8 @@ views: views-level views-eco1
 views-check: $(RESULTS_DIR)/reports/views_check.rpt $(ECO1_DIR)/reports/views_check.rpt
 check-views: check-views-level check-views-eco1
 check-views-bad: check-views-bad-level
+check-views-rows-bad: check-views-rows-bad-level
+views-reader-trial: views-reader-trial-eco1
 else
 $(eval $(call view_rules,level,$(RESULTS_DIR),$(SIGNOFF_CONFIG),$(VIEW_PIN_ORDER)))
 
@@ -197,4 +236,5 @@ views: views-level
 views-check: $(RESULTS_DIR)/reports/views_check.rpt
 check-views: check-views-level
 check-views-bad: check-views-bad-level
+check-views-rows-bad: check-views-rows-bad-level
 endif
