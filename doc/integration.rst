@@ -96,32 +96,32 @@ on the block's pins as above. The check fails where the model reads a port's
 setup or hold slack, or an APB read arc's delay, more than 10 ps better than
 flat, where a port or arc is timed in one run only, and where an input pin's
 capacitance differs from the flat net's load by more than 5% or 0.5 fF. It
-lists every port where the model reads more than 50 ps worse. The figures below
-are the worst over every port, model less flat (a positive figure is
-optimism), from the views of release 1.4:
+lists every port where the model reads more than 50 ps worse. A miss of
+optimism that stays stands in ``signoff/pending`` as a row
+``views/LEVEL/CLOCK`` with its figure; the check reports the misses under it
+as open, and fails on a miss that no row covers, on one beyond its row's
+figure and on a row under which nothing misses. The figures below are the
+worst over every port, model less flat (a positive figure is optimism), from
+the views of release 1.5:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - setup, func slow / typ / fast, shift slow / fast (ps)
-     - hold, the same (ps)
+     - optimism, func slow / typ / fast, shift slow / fast (ps)
+     - pessimism, the same (ps)
      - verdict
    * - ``lgc``, ``lgc_revb``
      - +16 / +14 / +11, +16 / +11
-     - +16 / +14 / +11, +16 / +11
-     - fails at the APB ports
-   * - ``lgc_148``
+     - -20 / -16 / -13, -25 / -13
+     - open: ``apb_clk`` ports, row of 0.017 ns
+   * - ``lgc_148``, ``lgc_148_eco1``
      - +20 / +17 / +15, +20 / +15
-     - +20 / +17 / +15, +20 / +15
-     - fails at the APB ports
-   * - ``lgc_148_eco1``
-     - +20 / +17 / +15, +20 / +15
-     - +20 / +17 / +15, +20 / +15
-     - fails at the APB ports
+     - -24 / -21 / -17, -24 / -17
+     - open: ``apb_clk`` ports, row of 0.021 ns
    * - ``lgc_compact``
      - +7 / +6 / +5, +7 / +5
-     - +7 / +6 / +5, +7 / +5
+     - -16 / -11 / -8, -128 / -8
      - passes
 
 The optimism has one cause. ``apb_clk`` enters on the south edge and runs as
@@ -130,31 +130,69 @@ one long wire to its first tree buffer: 109 fF of net in revisions A and B,
 one lumped capacitance, and the top level's driver reads later through it
 than through the routed RC net (0.2198 against 0.2091 ns for
 ``sg13g2_buf_4`` at slow in revision B), while the model's arcs start from an
-ideal ramp at the pin. Every APB-clocked port therefore reads 11 to 20 ps too
-much setup slack on its inputs and too much hold slack on its outputs with the
-model. The model cannot remove it. The top level should allow 20 ps of extra
-uncertainty on ``apb_clk`` at the block's ports, or drive ``apb_clk`` with a
-stronger buffer at the pin, and time the APB interface flat at its sign-off.
-The pixel clock enters through a trunk buffer at its pin (19 fF of net), and
-no port of the pixel clock reads more than 6 ps better.
+ideal ramp at the pin. Every APB-clocked port therefore reads too much setup
+slack on its inputs and too much hold slack on its outputs with the model:
+16.1 ps at most in revisions A and B, 20.2 ps in the grade and its ECO level,
+7.1 ps in the derivative. The pixel clock enters through a trunk buffer at its
+pin (19 fF of net), and no port of the pixel clock reads more than 6 ps
+better.
 
-The model reads worse than flat in three places:
+The model cannot remove it. The top level should time the APB ports with
+extra setup and hold uncertainty on ``apb_clk`` at the block's ports, equal to
+the level's worst measured optimism plus a margin of 5 ps, rounded up to the
+picosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - worst measured optimism (ps)
+     - extra ``apb_clk`` uncertainty (ps)
+   * - ``lgc``, ``lgc_revb``
+     - 16.1
+     - 22
+   * - ``lgc_148``, ``lgc_148_eco1``
+     - 20.2
+     - 26
+   * - ``lgc_compact``
+     - 7.1
+     - 13
+
+The margin covers the top level's driver: with ``sg13g2_buf_2`` or
+``sg13g2_buf_8`` on every input in place of ``sg13g2_buf_4``, the grade's
+worst ``apb_clk`` optimism was 18 and 21 ps at slow, and 14 and 13 ps at fast
+(run release-1.5). A driver weaker than ``sg13g2_buf_2`` was not tried; with
+one, or to avoid the uncertainty, time the APB interface flat at the top
+level's sign-off.
+
+Outputs that read other outputs. In the ECO level, the duty floor's 18
+outputs (bits 0 to 2 of every duty) are gates that read the nets of 1 to 4
+higher drive bits of the same duty, which are outputs themselves. A Liberty
+arc cannot depend on another pin's load, and the model tool times a path
+through another output's net with that output at the largest load of its
+driver's delay table (0.3 pF for the ``sg13g2_buf_1`` that drives each of
+them), which made these outputs' arcs up to 1.47 ns too long. The views build
+therefore takes the clock arcs of every output that reads another output from
+flat timing in the model's own session, at each point of the model's tables,
+with every other output at its constrained load (``flow/reader_arcs.tcl``,
+``scripts/model_bounds.py``); the other levels have no such output. The floor
+outputs now read within 3 ps of flat in every mode and corner. Their arcs hold
+while the outputs they read carry the constrained 20 fF: each fF more on one
+of those outputs makes the floor output later, by up to about 6 ps at slow
+for ``drv_data[0]``, so the top level keeps those loads within the constraint
+or times these outputs flat. The floor outputs and the outputs they read are
+listed in each model session's log (``logs/views_model_*.log``).
+
+The model reads worse than flat in two places:
 
 - The reset pins, by up to 0.13 ns of setup in the shift mode of the
   derivative: the ideal-clock tables time the first registers' setup against
   an ideal clock edge.
-- The ECO level's 18 duty-floor outputs (bits 0 to 2 of every duty), by 0.5
-  to 1.3 ns of setup: the floor reads other drive outputs' nets back inside
-  the block, and the model tool's clock-to-output arcs through those nets are
-  longer than any path the same tool reports in the layout (4.98 against
-  4.04 ns for ``drv_data[0]`` at slow). With the model these outputs read
-  -0.26 ns at the 3.27 ns budget; the layout has +0.815 ns at sign-off. Time
-  them flat.
-- Otherwise by at most 24 ps, at APB ports on the other side of the same
+- Otherwise by at most 25 ps, at APB ports on the other side of the same
   clock pin effect.
 
 Each level's report is ``reports/views_compare.rpt`` beside its database, with
-every failing and every listed port.
+every failing, open and listed port.
 
 Pins
 ----

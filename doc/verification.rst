@@ -302,11 +302,28 @@ Own checks
        and arc by arc, in the functional mode at slow, typical and fast and
        in shift at slow and fast: no port or APB read arc more than 10 ps
        better with the model, none timed in one run only, and every input
-       pin's capacitance within 5% or 0.5 fF of the flat net's load
+       pin's capacitance within 5% or 0.5 fF of the flat net's load; a miss
+       of optimism under a row ``views/LEVEL/CLOCK`` of ``signoff/pending``
+       and within its figure is reported as open
      - the derivative's slow model with the setup check of ``pix_valid``
        20 ps faster (``make compact-check-views-bad``, which passes only when
        the check fails there): ``FAIL pix_valid: setup +1.798 ns with the
-       model, +1.777 ns flat``, in the functional mode at slow alone
+       model, +1.777 ns flat``, in the functional mode at slow alone; and
+       the grade's timing results judged against its row with the figure
+       5 ps lower, 0.016 ns for 0.021 (``make grade-check-views-rows-bad``,
+       which passes only when that judgement fails): ``FAIL apb_paddr[10]:
+       setup +8.490 ns with the model, +8.470 ns flat: 19.8 ps is beyond the
+       0.016 ns of row views/lgc_148/apb_clk``, one of 161 such lines
+       (run release-1.5)
+   * - ``flow/reader_arcs.tcl`` with ``scripts/model_bounds.py`` (in ``make
+       views``)
+     - the clock arcs of each output that reads another output are rebuilt
+       from flat timing at the model's own table points; the same timing
+       reproduced the model tool's tables within 3 ps for ``drv_data[3]``
+       and ``drv_data[4]``, which read no other output
+     - a named output whose fan-in starts at an input port (``apb_prdata[5]``,
+       with the APB read path): the rebuilt arc would hold the input budget,
+       and the step now stops there (run release-1.5)
    * - ``tb/lgc_sram_tb.sv`` (``make sram-test``, ``sram-test-netlist``)
      - the production march of all ten SRAMs over APB, with every read word
        of both lanes compared, passes on the RTL (about 20 s) and on revision

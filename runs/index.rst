@@ -222,3 +222,15 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - unchanged
      - `release-1.4 <release-1.4.rst>`_
+   * - release-1.5
+     - five levels from a clean clone, SIGNOFF PASS with the release bars;
+       ECO level's floor outputs timed flat in its models, views check open
+       at the ``apb_clk`` ports of four levels under rows of
+       ``signoff/pending``
+     - +0.376 (A), +0.358 (B), +0.651 (grade and ECO), +0.772 (compact)
+     - 0
+     - +0.109 (A, B), +0.121 (grade and ECO), +0.115 (compact), fast
+     - unchanged layouts
+     - 0
+     - unchanged
+     - `release-1.5 <release-1.5.rst>`_

@@ -14,21 +14,31 @@ takes the standard 2200 x 1125 timing at 120 Hz, and in a compact derivative
 
 ## Status
 
-**Release 1.4 is signed off.** A clean clone of commit db167dc, built from
-an empty folder with `make signoff SIGNOFF_FLAGS=--release`, gave SIGNOFF
-PASS with the release bars on all five levels (revision A 30 checks,
-revision B 31 with the frozen check, the 148.5 MHz grade 30, its ECO level
-31 with the frozen check, the compact derivative 30), the own checks passed
-on each, every main figure lay within 2% of `runs/signoff.csv`, and all five
-final layouts are those of release 1.3, in 59 minutes 46 seconds with at most
-38.4 GB of memory in use ([release-1.4](runs/release-1.4.rst)). The release
-adds plain SDC and scan shift timing models to every level's views, the check
-of each level's models against its layout, and a production test of the ten
-SRAMs over APB, which passed on the RTL and on revision A's final netlist
-(26.1 ms on the tester at 50 MHz APB). The views check passes on the compact
-derivative and **fails** on revisions A and B, the grade and its ECO level,
-where the models read 11 to 20 ps more slack than the layout at the APB ports
-(known weaknesses). Nothing is pending.
+**Release 1.5 is signed off.** A clean clone of commit 18f03b9, built from
+an empty folder with `make signoff SIGNOFF_FLAGS=--release`, took 67 minutes
+18 seconds with at most 38.5 GB of memory in use and exited 0
+([release-1.5](runs/release-1.5.rst)). No layout changed: all five final
+layouts are those of release 1.4.
+
+- **Design sign-off** (the sign-off command's verdict and the own checks of
+  the targets): SIGNOFF PASS with the release bars on all five levels
+  (revision A 30 checks, revision B 31 with the frozen check, the 148.5 MHz
+  grade 30, its ECO level 31 with the frozen check, the compact derivative
+  30), every main figure within 2% of `runs/signoff.csv`, and the own checks
+  (scan shift, four-state, skew, TopMetal2, IR feed points, spares) passed on
+  each. Nothing is open: `signoff/pending` has no row of the command's. The
+  SRAM production test passed on the RTL and on revision A's final netlist
+  (26.1 ms on the tester at 50 MHz APB).
+- **Hand-off models** (the views check of each level's timing models against
+  its layout): passes on the compact derivative, and is **open** on revisions
+  A and B, the grade and its ECO level, where the models read the ports timed
+  against `apb_clk` up to 16.1 ps (A, B) and 20.2 ps (grade, ECO) better than
+  the layout, beyond the check's 10 ps. These misses stand as rows
+  `views/LEVEL/apb_clk` of `signoff/pending` with their figures; the
+  integration notes give the top level the extra `apb_clk` uncertainty that
+  covers them (known weaknesses). Since this release the ECO level's 18
+  duty-floor outputs, which read other drive outputs, get their arcs from
+  flat timing and read within 3 ps of the layout (1.3 ns too late before).
 
 - **RTL freeze** is at commit 87e7d2e. The released RTL is unchanged; the ECO
   level's RTL change is a patch in `eco/lgc_148_eco1/`.
@@ -68,14 +78,14 @@ where the models read 11 to 20 ps more slack than the layout at the APB ports
 - `make views` writes the hand-off views of all five levels, each read back
   (`make grade-views` and `make compact-views` those of the grade with its
   ECO level and of the derivative alone); the integration notes list them.
-- CI (`.ci/run`, which runs `make test`) passed from clean clones of
-  db167dc in 8 minutes 58 seconds, beside the release run, and of ce226e2,
-  which records it, in 9 minutes 11 seconds, each with an empty `HOME`. The views check and the SRAM test stay out of CI. The commits after
-  db167dc change documents and run records only.
+- CI (`.ci/run`, which runs `make test`) passed from a clean clone of
+  18f03b9 in 9 minutes 52 seconds with an empty `HOME`, beside the release
+  run. The views check and the SRAM test stay out of CI. The commits after
+  18f03b9 change documents and run records only.
 
 ## Targets and results
 
-Revisions A and B, from runs release-1.0 to release-1.4 (the same layouts and figures):
+Revisions A and B, from runs release-1.0 to release-1.5 (the same layouts and figures):
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
@@ -97,7 +107,7 @@ Revisions A and B, from runs release-1.0 to release-1.4 (the same layouts and fi
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30 and 17 of 20 | same RTL |
 
 The grade, level `lgc_148`, with its spare field, and its ECO level
-`lgc_148_eco1`, from runs release-1.2 to release-1.4 (the layouts of runs
+`lgc_148_eco1`, from runs release-1.2 to release-1.5 (the layouts of runs
 spares-148 and eco1-layout). Slack is the worst over every endpoint of the mode.
 
 | target | specification of the grade | `lgc_148` | `lgc_148_eco1` |
@@ -119,7 +129,7 @@ spares-148 and eco1-layout). Slack is the worst over every endpoint of the mode.
 | DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
 
 The compact derivative, level `lgc_compact`, from runs signoff-compact and
-release-1.3 and release-1.4 (the adopted layout of run place-compact-1, the same final DEF). Slack is the worst over every
+release-1.3 to release-1.5 (the adopted layout of run place-compact-1, the same final DEF). Slack is the worst over every
 endpoint of the mode.
 
 | target | specification of the derivative | `lgc_compact` |
@@ -172,18 +182,21 @@ endpoint of the mode.
   not by a corner's own extraction, so wire-dominated paths, such as the
   long `apb_clk` input net and the drive outputs' nets, are only as good as
   the scaling.
-- The timing models of revisions A and B, the grade and its ECO level fail
-  the views check at the APB ports: the model reads 11 to 20 ps more slack
-  than the layout, because `apb_clk` runs from its pin to its first tree
-  buffer as one long net (109 fF in A and B, 131 fF in the grade) that a
-  Liberty pin holds as one lumped capacitance. The derivative's net is
-  77 fF and its models pass (7 ps at most). The integration notes ask the top
-  level for 20 ps of extra uncertainty on `apb_clk` at the block's ports.
-- The ECO level's models read its 18 duty-floor outputs 0.5 to 1.3 ns worse
-  than the layout: the floor reads other drive outputs' nets back, and the
-  model tool's arcs through those nets are longer than any path in the layout
-  (-0.26 ns against +0.815 ns at the 3.27 ns budget); the top level should
-  time them flat.
+- The timing models of revisions A and B, the grade and its ECO level read
+  the ports timed against `apb_clk` up to 16.1 ps (A and B) and 20.2 ps
+  (grade, ECO level) better than the layout, beyond the views check's 10 ps:
+  `apb_clk` runs from its pin to its first tree buffer as one long net (109 fF
+  in A and B, 131 fF in the grade) that a Liberty pin holds as one lumped
+  capacitance. The layouts are frozen, so these misses stay, listed as rows
+  of `signoff/pending`. The derivative's net is 77 fF and its models pass
+  (7.1 ps at most). The integration notes ask the top level for 22 ps
+  (A and B), 26 ps (grade, ECO level) or 13 ps (derivative) of extra
+  uncertainty on `apb_clk` at the block's ports: the worst figure plus 5 ps.
+- The ECO level's duty-floor outputs read other drive outputs' nets inside
+  the block, and Liberty cannot make one output's arc depend on another's
+  load. Their model arcs, taken from flat timing, hold while the outputs they
+  read carry the constrained 20 fF; each fF more there makes a floor output
+  later (about 6 ps at slow for `drv_data[0]`).
 - The reset bounds ignore clock latency, which a Liberty check cannot, so the
   top level must give them on the block's reset pins as the integration notes
   show; without them the models check the resets against the clock period.
@@ -247,6 +260,7 @@ endpoint of the mode.
 | `make synth`, `make place` | synthesis, and the layout through detailed placement, into `build/lgc/` |
 | `make grade-TARGET` | any target for the 148.5 MHz grade, into `build/lgc_148/` (for example `make grade-place`, `make grade-gds`, `make grade-signoff-classes`) |
 | `make compact-TARGET` | any target for the compact derivative, into `build/lgc_compact/` (for example `make compact-gds`, `make compact-trial-route`, which routes the clock-tree stage globally and draws the congestion map) |
+| `make check-views`, `make grade-check-views`, `make compact-check-views` | each level's timing models against a flat timing of its layout, judged against the rows `views/LEVEL/CLOCK` of `signoff/pending`; `make grade-views-reader-trial` shows why the ECO level's floor outputs get their arcs from flat timing |
 | `make bench`, `make bench-verilator` | the bench runs in the simulator or in Verilator |
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
@@ -294,8 +308,11 @@ a bad input:
   no port or APB read arc more than 10 ps better with the model, none timed
   in one run only, every input pin's capacitance within 5% (`make
   check-views`, `grade-check-views`, `compact-check-views`; seen to fail on a
-  model with one arc 20 ps faster, `make compact-check-views-bad`), and each
-  plain SDC read back with no warning (in `make views`);
+  model with one arc 20 ps faster, `make compact-check-views-bad`), a miss
+  within a row `views/LEVEL/CLOCK` of `signoff/pending` reported as open
+  (seen to fail with the grade's row 5 ps lower, `make
+  grade-check-views-rows-bad`), and each plain SDC read back with no warning
+  (in `make views`);
 - the production test of the ten SRAMs over APB, a march of 40 operations
   per word with every read word of both lanes compared, on the RTL and on
   revision A's final netlist (`make sram-test`, `make sram-test-netlist`;
