@@ -237,6 +237,7 @@ CI
 --
 
 CI (``.ci/run``, which runs ``make test``) passed on a clean clone of 18f03b9
-with an empty ``HOME`` in 9 minutes 52 seconds, beside the release run. The
+with an empty ``HOME`` in 9 minutes 52 seconds, beside the release run, and
+on ae5cbb6, the commit of this record, in 8 minutes 49 seconds. The
 views check and the SRAM test need routed layouts or take minutes, so they
 stay out of CI, as before.

@@ -78,10 +78,11 @@ layouts are those of release 1.4.
 - `make views` writes the hand-off views of all five levels, each read back
   (`make grade-views` and `make compact-views` those of the grade with its
   ECO level and of the derivative alone); the integration notes list them.
-- CI (`.ci/run`, which runs `make test`) passed from a clean clone of
-  18f03b9 in 9 minutes 52 seconds with an empty `HOME`, beside the release
-  run. The views check and the SRAM test stay out of CI. The commits after
-  18f03b9 change documents and run records only.
+- CI (`.ci/run`, which runs `make test`) passed from clean clones of
+  18f03b9 in 9 minutes 52 seconds, beside the release run, and of ae5cbb6,
+  which records it, in 8 minutes 49 seconds, each with an empty `HOME`. The
+  views check and the SRAM test stay out of CI. The commits after 18f03b9
+  change documents and run records only.
 
 ## Targets and results
 
