@@ -117,12 +117,12 @@ power of two) and ``sat(x, lo, hi)`` clamps.
    for ``i = 1 .. SEGMENTS-1``. ``seg[c]`` is the largest ``i`` with
    ``bp[c][i] <= target[c]``, or 0 when there is none. The breakpoints need
    not be ascending; the rule alone decides.
-5. Interpolation. ``entry = interp_c[{bin, seg[c]}]`` is read from the lane's
-   interpolation table of color ``c``, where ``bin`` is the working
-   temperature bin (4 bits). Its fields are base duty ``D`` (12 bits,
-   unsigned), base luminance ``Y`` (14 bits, unsigned), inverse slope ``S``
-   (18 bits, unsigned, twelve fractional bits) and current step ``P`` (4
-   bits)::
+5. Interpolation. ``entry = interp_c[16*bin + seg[c]]`` is read from the
+   lane's interpolation table of color ``c`` (``bin`` in bits 7:4, ``seg[c]``
+   in bits 3:0), where ``bin`` is the working temperature bin (4 bits). Its
+   fields are base duty ``D`` (12 bits, unsigned), base luminance ``Y`` (14
+   bits, unsigned), inverse slope ``S`` (18 bits, unsigned, twelve fractional
+   bits) and current step ``P`` (4 bits)::
 
        delta  = target[c] - Y                                  (signed)
        duty   = sat(D + ((delta * S + 2048) >>> 12), 0, 4095)
@@ -177,8 +177,8 @@ Register map
 
 Addresses are byte addresses. A write needs all four strobes; a write with any
 strobe low is refused (PSLVERR, no effect). An unmapped address is refused on
-read and write, and reads as 0. Unused bits read as 0 and are ignored on
-writes.
+read and write. A read that ends with PSLVERR returns 0. Unused bits read as
+0 and are ignored on writes.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +200,9 @@ writes.
      - RO
      - APB
      - [0] ``PIX_RESET``: pixel domain in reset as seen on ``apb_clk``;
-       [1] ``LINK_DOWN``: pixel-domain accesses are refused or wait (reset
-       handshake running, or a timed-out access not yet acknowledged);
+       [1] ``LINK_DOWN``: pixel-domain accesses are refused or wait (pixel
+       domain in reset, reset handshake running, or a timed-out access not yet
+       acknowledged);
        [2] ``STAGED``: a first half is staged
    * - ``0x0010``
      - ``TEMP_BIN``
@@ -221,7 +222,8 @@ writes.
      - half ``h`` of entry ``e`` (0 to 255) of table ``t`` of lane ``L``
 
 Tables ``t``: 0 coefficient bank A, 1 coefficient bank B, 2 interpolation red,
-3 interpolation green, 4 interpolation blue. Values 5 to 7 are unmapped.
+3 interpolation green, 4 interpolation blue. Values 5 to 7 are unmapped. An
+access there is refused and leaves the staged flag as it is.
 
 .. list-table:: Table word layout (64-bit entry, half 0 is bits 31:0, half 1 bits 63:32)
    :header-rows: 1
@@ -246,7 +248,8 @@ An entry is written whole, in two transfers:
 * Half 1 commits ``{half 1, staged half 0}`` to the entry in one SRAM cycle,
   in both lanes at the same edge, if a half 0 of the same table and entry is
   staged. Otherwise it is refused with PSLVERR and writes nothing. The staged
-  flag is cleared by every half 1, by a refused half 0, and by either reset.
+  flag is cleared by every half 1, refused ones included, by a refused half
+  0, and by either reset.
 
 The lane bit ``L`` is ignored on writes. Unused bits are masked off in the
 SRAM.
@@ -268,9 +271,10 @@ and at the panel's timing a gap comes at least once a line. A pair sees an
 entry whole, either old or new. Once a pair has seen the new entry, every
 later pair does.
 
-Breakpoint and bin writes need no free edge. They land at the first
-``pix_clk`` edge after the request reaches the pixel domain. A pair sees a
-breakpoint at its new value if it is loaded into R5 at or after that edge.
+Breakpoint and bin writes need no free edge. They land at the edge that
+toggles the acknowledge, the N-th edge of the wait-state table (N = 5). A
+pair sees a breakpoint at its new value if it is loaded into R5 at or after
+that edge.
 
 Which value a pair sees, for any write:
 
@@ -306,12 +310,16 @@ from the setup phase until ``PREADY``.
   access phase when the APB reset ends can complete at the first edge the
   slave serves. The APB budget of 9 ns each way leaves about 2 ns for this
   path.
-* Writes to ``ID`` and ``STATUS`` complete with OKAY and change nothing.
+* Writes to ``ID`` and ``STATUS`` with all four strobes complete with OKAY and
+  change nothing.
 
 Timeout. If a pixel-domain access has not been acknowledged after 1,024 wait
-states, it completes with PSLVERR in the next cycle. A write that timed out
-may still land later. Until its acknowledge has returned, ``LINK_DOWN`` is set
-and pixel-domain accesses are refused at once.
+states, it completes with PSLVERR in the next cycle. An access whose
+acknowledge reaches the APB half in its 1,024th wait state completes with
+OKAY. A write that timed out may still land later. Until its acknowledge has
+returned, ``LINK_DOWN`` is set and pixel-domain accesses are refused at once.
+An access that times out while it waits for the clear handshake was never
+sent, and the next one waits again.
 
 Wait states of pixel-domain accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,6 +331,11 @@ three ``pix_clk`` flops (a two-flop synchronizer and one more) and toggles the
 acknowledge at the N-th ``pix_clk`` edge, counting the first of these as one.
 The APB half samples the acknowledge through three ``apb_clk`` flops and
 registers the finish, and ``PREADY`` is high in the next cycle.
+
+Either clock may run at any frequency up to its rating, in any ratio to the
+other. The bounds hold at every ratio, and an access that needs more than
+1,024 wait states times out. ``T_pix`` and ``T_apb`` are the periods of
+``pix_clk`` and ``apb_clk``.
 
 The phase between the clocks is unknown, so the time ``D`` from the request
 edge to the acknowledge lies in ``(N-1)*T_pix < D <= N*T_pix``. With ``W`` the
@@ -394,7 +407,8 @@ synchronizers.
        reset no table access is issued (one issued at the first two edges
        lands whole in both lanes). SRAM contents are kept.
      - seen through a synchronizer: the access in progress, if any, ends with
-       PSLVERR; the staged half is dropped; pixel-domain accesses are refused
+       PSLVERR by the fourth ``apb_clk`` edge after ``pix_rst_n`` falls; the
+       staged half is dropped; pixel-domain accesses are refused
        while ``PIX_RESET`` is set, and wait for the link afterwards
    * - ``apb_rst_n``
      - seen through a synchronizer: a request not yet served is withdrawn
@@ -410,6 +424,14 @@ any request it holds and answers, and both then return to idle. Until it ends
 the timeout covers the wait. With ``pix_clk`` stopped the handshake does not
 end, so such accesses end with PSLVERR after the timeout; no access is made up
 when ``pix_clk`` starts again.
+
+``PIX_RESET`` clears at the second ``apb_clk`` edge after edge ``a+1``, and
+``LINK_DOWN`` at most ``7 T_pix + 7 T_apb`` after the later of that edge and
+edge ``b`` of an APB reset (edges ``a`` and ``b`` as under First accepted edge
+below).
+
+``apb_clk`` may stop between transfers while both resets are high; the pixels
+flow on.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -453,11 +475,13 @@ Table access while the other domain is in reset or stopped
    * - clear handshake running after a reset
      - pixel-domain access waits, within the timeout; half 0 is staged at
        once
-   * - ``pix_clk`` stopped, ``pix_rst_n`` high
-     - the access ends with PSLVERR after the timeout
+   * - ``pix_clk`` stopped after edge ``a+1``, ``pix_rst_n`` high
+     - the access ends with PSLVERR after the timeout. If ``pix_clk`` stops
+       before edge ``a+1``, ``PIX_RESET`` stays set.
    * - stream without gaps
      - table accesses find no free edge and end with PSLVERR after the timeout;
-       breakpoint and bin accesses are served
+       breakpoint and bin accesses are served, except while a timed-out table
+       access still waits (``LINK_DOWN``), when they are refused at once
    * - APB reset during a pixel-domain access
      - the transfer is abandoned; a write lands whole in both lanes or not
        at all; no other access is made
@@ -466,6 +490,7 @@ Test mode
 ---------
 
 With ``scan_mode`` high the reset synchronizers pass ``pix_rst_n`` and
-``apb_rst_n`` straight through. With ``scan_en`` high every clock gate is open
+``apb_rst_n`` straight through, so the pair presented at edge ``a`` is the
+first accepted. With ``scan_en`` high every clock gate is open
 and every SRAM is disabled. ``scan_out`` is 0 in the RTL; the chains are
 stitched in the layout.
