@@ -87,7 +87,8 @@ include scripts/checks.mk
 
 # SIGN-OFF
 # Rebuilds the five levels to GDS with their views, runs the sign-off command on them side by
-# side and then the project's own checks on each, the check of each level's timing models
+# side and then the project's own checks on each, the four-state check's bad inputs on
+# revision A's RTL and final netlist, the check of each level's timing models
 # against its layout, and the SRAM test on the RTL and on revision A's final netlist. A miss of
 # the views check that a row views/LEVEL/CLOCK of signoff/pending covers is reported as open
 # and passes; the grade's results, judged against its rows 5 ps lower, must fail. Everything
@@ -115,6 +116,7 @@ signoff: gds revb views grade-gds grade-views eco1-sources eco1-synth eco1 eco1-
 	done; \
 	sort -n build/signoff_memory.txt | tail -n 1 | awk '{ printf "peak memory in use during sign-off: %.1f GB\n", $$1 / 1024 }'; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory four-state-bad || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_BUILD=$(REVB_DIR) CHECK_DIR=$(REVB_DIR)/checks \
 	  SCAN_SHIFT_CHAINS=$(RESULTS_DIR)/reports/scan_chains.rpt || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
