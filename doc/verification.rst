@@ -244,8 +244,17 @@ Own checks
      - every chain shifts a pattern by exactly its length
      - two flops of chain 3 with their scan inputs swapped, and chain 3 cut
    * - ``four_state.py``
-     - no control output unknown after minimum-length resets, RTL and netlist
-     - the valid pipe without its reset, in the RTL and in the netlist
+     - no control output unknown after minimum-length resets, RTL and netlist:
+       an ``ID`` read held through the APB reset and 13 transfers after it,
+       pixel pairs from the first edge; the six outputs sampled twice a
+       cycle for 300 cycles, each known and seen at both values, every
+       transfer complete
+     - ``make four-state-bad`` (``scripts/four_state_fault.py``): the APB
+       slave's ``busy`` and ``finish`` without reset (``apb_pready``,
+       ``apb_pslverr`` and ``apb_prdata`` unknown in 598 of 600 samples, the
+       held ``ID`` read never completes) and the valid pipe without reset
+       (``drv_valid`` unknown), each in the RTL and in revision A's final
+       netlist
    * - ``clock_skew.py``
      - pix_clk skew within 0.6 ns at slow, typical and fast; for the grade
        and the compact derivative (``--sram-before-r2``) also each SRAM's clock pin no later than the

@@ -278,7 +278,21 @@ a bad input:
 
 - scan shift through all eight chains on the final netlist (`make scan-shift`);
 - a four-state simulation of the RTL and the final netlist in which no control
-  output is unknown after the resets (`make four-state`);
+  output is unknown after the resets (`make four-state`). It drives both
+  interfaces from the first cycle the interface allows: an `ID` read held in
+  its access phase through the APB reset, then 13 transfers back to back (a
+  `BP` read that waits for the link, `STATUS`, breakpoint, `TEMP_BIN` and
+  table writes and reads, an unmapped read and a write with a strobe low),
+  and pixel pairs with line and frame starts from the first `pix_clk` edge.
+  `drv_valid`, `drv_line_start`, `drv_frame_start`, `apb_pready`,
+  `apb_pslverr` and `apb_prdata` are sampled twice in each of 300 cycles of
+  their clocks, the APB ones in every access-phase cycle among them; each
+  must be known, be seen at both values, and every transfer must complete.
+  `drv_data` is not judged, since it carries table contents that are unknown
+  until written. Seen to fail on the APB slave's `busy` and `finish` without
+  reset (on `apb_pready`, `apb_pslverr` and `apb_prdata`) and on the valid
+  pipe without reset (on `drv_valid`), each in the RTL and in revision A's
+  final netlist (`make four-state-bad`, run by `make signoff`);
 - pixel-clock skew and insertion delay over every register and SRAM clock pin
   at the slow, typical and fast corners, limit 0.6 ns, and for the grade and
   the derivative each SRAM's clock pin against its read registers' mean
