@@ -234,3 +234,14 @@ standard-cell area without the SRAMs (797,822 um2).
      - 0
      - unchanged
      - `release-1.5 <release-1.5.rst>`_
+   * - release-1.6
+     - five levels from a clean clone, SIGNOFF PASS with the release bars;
+       four-state check with APB transfers and pixel pairs after the resets,
+       and its bad inputs in the RTL and the netlist
+     - +0.376 (A), +0.358 (B), +0.651 (grade and ECO), +0.772 (compact)
+     - 0
+     - +0.109 (A, B), +0.121 (grade and ECO), +0.115 (compact), fast
+     - unchanged layouts
+     - 0
+     - unchanged
+     - `release-1.6 <release-1.6.rst>`_

@@ -14,11 +14,13 @@ takes the standard 2200 x 1125 timing at 120 Hz, and in a compact derivative
 
 ## Status
 
-**Release 1.5 is signed off.** A clean clone of commit 18f03b9, built from
-an empty folder with `make signoff SIGNOFF_FLAGS=--release`, took 67 minutes
-18 seconds with at most 38.5 GB of memory in use and exited 0
-([release-1.5](runs/release-1.5.rst)). No layout changed: all five final
-layouts are those of release 1.4.
+**Release 1.6 is signed off.** A clean clone of commit dcc4b4f, built from
+an empty folder with `make signoff SIGNOFF_FLAGS=--release`, took 76 minutes
+24 seconds with at most 38.0 GB of memory in use and exited 0
+([release-1.6](runs/release-1.6.rst)). No layout changed: all five final
+layouts are those of release 1.4. The four-state check now starts APB
+transfers and sends pixel pairs after the resets, and fails on its bad
+inputs in the RTL and the netlist.
 
 - **Design sign-off** (the sign-off command's verdict and the own checks of
   the targets): SIGNOFF PASS with the release bars on all five levels
@@ -26,7 +28,7 @@ layouts are those of release 1.4.
   grade 30, its ECO level 31 with the frozen check, the compact derivative
   30), every main figure within 2% of `runs/signoff.csv`, and the own checks
   (scan shift, four-state, skew, TopMetal2, IR feed points, spares) passed on
-  each. Nothing is open: `signoff/pending` has no row of the command's. The
+  each, the four-state check on the RTL and the final netlist. Nothing is open: `signoff/pending` has no row of the command's. The
   SRAM production test passed on the RTL and on revision A's final netlist
   (26.1 ms on the tester at 50 MHz APB).
 - **Hand-off models** (the views check of each level's timing models against
@@ -36,9 +38,9 @@ layouts are those of release 1.4.
   the layout, beyond the check's 10 ps. These misses stand as rows
   `views/LEVEL/apb_clk` of `signoff/pending` with their figures; the
   integration notes give the top level the extra `apb_clk` uncertainty that
-  covers them (known weaknesses). Since this release the ECO level's 18
-  duty-floor outputs, which read other drive outputs, get their arcs from
-  flat timing and read within 3 ps of the layout (1.3 ns too late before).
+  covers them (known weaknesses). The ECO level's 18 duty-floor outputs,
+  which read other drive outputs, get their arcs from flat timing and read
+  within 3 ps of the layout.
 
 - **RTL freeze** is at commit 87e7d2e. The released RTL is unchanged; the ECO
   level's RTL change is a patch in `eco/lgc_148_eco1/`.
@@ -78,15 +80,15 @@ layouts are those of release 1.4.
 - `make views` writes the hand-off views of all five levels, each read back
   (`make grade-views` and `make compact-views` those of the grade with its
   ECO level and of the derivative alone); the integration notes list them.
-- CI (`.ci/run`, which runs `make test`) passed from clean clones of
-  18f03b9 in 9 minutes 52 seconds, beside the release run, and of ae5cbb6,
-  which records it, in 8 minutes 49 seconds, each with an empty `HOME`. The
-  views check and the SRAM test stay out of CI. The commits after 18f03b9
-  change documents and run records only.
+- CI (`.ci/run`, which runs `make test`) passed from a clean clone of
+  dcc4b4f in 11 minutes 16 seconds, beside the release run, with an empty
+  `HOME`. The views check, the four-state check and the SRAM test need the
+  routed layouts or take minutes, so they stay out of CI. The commits after
+  dcc4b4f change documents and run records only.
 
 ## Targets and results
 
-Revisions A and B, from runs release-1.0 to release-1.5 (the same layouts and figures):
+Revisions A and B, from runs release-1.0 to release-1.6 (the same layouts and figures):
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
@@ -108,7 +110,7 @@ Revisions A and B, from runs release-1.0 to release-1.5 (the same layouts and fi
 | coverage, mutants | 90%; 85% and 70% | 100% lines and branches; 29 of 30 and 17 of 20 | same RTL |
 
 The grade, level `lgc_148`, with its spare field, and its ECO level
-`lgc_148_eco1`, from runs release-1.2 to release-1.5 (the layouts of runs
+`lgc_148_eco1`, from runs release-1.2 to release-1.6 (the layouts of runs
 spares-148 and eco1-layout). Slack is the worst over every endpoint of the mode.
 
 | target | specification of the grade | `lgc_148` | `lgc_148_eco1` |
@@ -130,7 +132,7 @@ spares-148 and eco1-layout). Slack is the worst over every endpoint of the mode.
 | DRC, LVS | clean, no waiver | 0 markers, clean | 0 markers, clean |
 
 The compact derivative, level `lgc_compact`, from runs signoff-compact and
-release-1.3 to release-1.5 (the adopted layout of run place-compact-1, the same final DEF). Slack is the worst over every
+release-1.3 to release-1.6 (the adopted layout of run place-compact-1, the same final DEF). Slack is the worst over every
 endpoint of the mode.
 
 | target | specification of the derivative | `lgc_compact` |
@@ -254,7 +256,7 @@ endpoint of the mode.
 | command | does |
 |---|---|
 | `make`, `make views` | the whole flow to GDS for revision A, the grade and the compact derivative, revision B's ECO and the grade's, and the hand-off views of all five (GDS, LEF, functional Liberty at three corners and shift Liberty at two, netlist, SPEF, plain SDC for both modes) in `build/lgc/views/`, `build/lgc_revb/views/`, `build/lgc_148/views/`, `build/lgc_148_eco1/views/` and `build/lgc_compact/views/`, each read back |
-| `make signoff` | rebuilds the five levels from RTL to GDS with their views, runs the sign-off command on them side by side (at most four at a time, `SIGNOFF_JOBS`) with the peak memory in use, the own checks on each, the views check and the SRAM test, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | rebuilds the five levels from RTL to GDS with their views, runs the sign-off command on them side by side (at most four at a time, `SIGNOFF_JOBS`) with the peak memory in use, the own checks on each, the four-state check's bad inputs (`make four-state-bad`), the views check and the SRAM test, and lists the worst paths (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make test` | the test command, which CI runs, for revision A and for the grade: bench on the RTL through the sign-off command, synthesis, placement, floorplan and stage checks, equivalence of the placed netlist with the RTL, early sign-off on the placed layout; for the ECO level its benches, coverage and mutants on the patched RTL and an early sign-off on its synthesized netlist; and for the compact derivative placement, floorplan and stage checks and an early sign-off |
 | `make eco1`, `make eco1-compare-gds` | the grade's metal-only ECO into `build/lgc_148_eco1/`, and the mask-by-mask comparison of its GDS with the grade's |
 | `make eco1-function`, `make eco1-bench` | the ECO level's benches, coverage and mutants through the sign-off command, or its floor bench alone in the simulator |
