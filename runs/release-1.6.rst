@@ -155,7 +155,8 @@ CI
 --
 
 CI (``.ci/run``, which runs ``make test``) passed on a clean clone of dcc4b4f
-with an empty ``HOME`` in 11 minutes 16 seconds, beside the release run. An
+with an empty ``HOME`` in 11 minutes 16 seconds, beside the release run,
+and on f6a19be, the commit of this record, in 10 minutes 46 seconds. An
 earlier start of the same command, meant for that clone, ran in the working
 folder of the repository at the same commit, with its tree clean, and passed;
 it is not counted. The four-state check needs the final netlists, so it stays

@@ -81,8 +81,8 @@ inputs in the RTL and the netlist.
   (`make grade-views` and `make compact-views` those of the grade with its
   ECO level and of the derivative alone); the integration notes list them.
 - CI (`.ci/run`, which runs `make test`) passed from a clean clone of
-  dcc4b4f in 11 minutes 16 seconds, beside the release run, with an empty
-  `HOME`. The views check, the four-state check and the SRAM test need the
+  dcc4b4f in 11 minutes 16 seconds, beside the release run, and of f6a19be,
+  which records it, in 10 minutes 46 seconds, each with an empty `HOME`. The views check, the four-state check and the SRAM test need the
   routed layouts or take minutes, so they stay out of CI. The commits after
   dcc4b4f change documents and run records only.
 
