@@ -203,7 +203,10 @@ read and write. A read that ends with PSLVERR returns 0. Unused bits read as
        [1] ``LINK_DOWN``: pixel-domain accesses are refused or wait (pixel
        domain in reset, reset handshake running, or a timed-out access not yet
        acknowledged);
-       [2] ``STAGED``: a first half is staged
+       [2] ``STAGED``: a first half is staged.
+       ``LINK_DOWN`` sets, and ``STAGED`` clears, one ``apb_clk`` cycle after
+       ``PIX_RESET`` sets, so a read in the cycle in which ``PIX_RESET`` sets
+       can show ``LINK_DOWN`` 0 and ``STAGED`` 1.
    * - ``0x0010``
      - ``TEMP_BIN``
      - RW
